@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by working
+concrete cases through it. Each row below is a fault that was shown with a failing case,
+the change that followed, and the test or run that covers it. A row whose cover does not
+exist yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Latency was counted from the last accumulator write, which no port shows. A readout
+       pass after the dwell put the word near cycle 596 while the count said it was in
+       time.
+     - high
+     - The SNR test and weighted sums run in the last frame on each bin's final sums, with
+       no readout pass. Latency is counted at the ports from the ``dif_sel`` change, about
+       336 cycles.
+     - Bench run ``workload`` (FIGURE error_latency_cycles, measured at the ports), and the
+       latency assertion at 400 in every bench run.
+   * - R2
+     - A macro turned R90 has its met4 ring parallel to the met5 straps and its met3 ring
+       parallel to the met4 straps, so no via lands and it floats.
+     - high
+     - Only R0, MX, MY and R180. Columns are 480 um wide with at least 80 um between macros.
+     - ``scripts/check_floorplan.py`` in CI (macro orientation), and signoff's macros and
+       grid checks on the routed database (open until the first route).
+   * - R3
+     - A toggle handshake reset on one side replays an old access or answers a new one with
+       stale data.
+     - high
+     - Four-phase level handshakes, each side's reset clearing only its own level, and the
+       register side starting an access only when the acknowledge is low. The second review
+       (S5) tightened this further.
+     - Bench run ``resets`` (each reset alone in mid-traffic, and an access in the first
+       cycle after each reset), and the unit test of ``mpt_regs``.
+   * - R4
+     - Shift mode timed only clk_scan, so the clock switch's flops on clk_a and clk_b were
+       unclocked and check_setup failed.
+     - medium
+     - The shift SDC also creates clk_a and clk_b.
+     - ``signoff run --early`` in CI, all three modes.
+   * - R5
+     - A reversal of RATE_SEL during a handover gave clk_core a 0.30 ns low pulse, below
+       the macro's 0.8955 ns minimum pulse width.
+     - high
+     - The switch locks its target from the start of a handover until the incoming side
+       runs.
+     - ``tb/clock_switch_tb.sv`` on the RTL (reversals swept across a handover, every pulse
+       checked against the shorter half period). Its netlist run is open until the first
+       routed netlist.
+   * - R6
+     - With words waiting, clk_core stopped during a handover while the partner kept its
+       clock, so a raised ``err_ready`` could take one word on several edges.
+     - high
+     - The core closes the stream before it permits the handover and reopens it eight
+       cycles after the new clock runs.
+     - Bench run ``rate`` (every word leaves exactly once, no ``err_valid`` during the
+       handover).
+   * - R7
+     - A zero weighted power sum made a restoring divider return all ones, a full-scale
+       error at high SNR. DWELL_FRAMES = 0 repeated an old word.
+     - high
+     - A bin passes only with a nonzero weight, each quotient is 0 when its own divisor is
+       0, and GUARD_FRAMES and DWELL_FRAMES read back at least 3 and 1.
+     - Bench run ``bins`` (cleared table, masked passing bin, register minimums) against the
+       model.
+   * - R8
+     - One dropped word shifted every later word onto the other axis.
+     - high
+     - Pair drops, and an aborted or bad dwell repeated on its own axis.
+     - Bench run ``backpressure`` (axis of every word, DROP_COUNT and OVERFLOW).
+   * - R9
+     - PW saturated while RE kept growing, so the ratio doubled without a warning.
+     - medium
+     - A bin whose power add would overflow keeps its three fields for the rest of the
+       dwell, and HOLD_BINS counts it.
+     - Bench run ``saturate`` against the model.
+   * - R10
+     - A gap in ``smp_valid`` with a stalling pipeline lost reads in flight, because read
+       data is valid only until the next rising edge.
+     - high
+     - No stalls. A missing sample enters as zero and is marked, and a dwell that holds a
+       marked sample is repeated.
+     - Bench run ``gaps`` (single and long gaps) against the model.
+   * - R11
+     - A stock root path, scan mux and tree came to about 5.1 ns of insertion, so an east
+       output register missed its 5.18 ns budget by 1.3 ns.
+     - high
+     - A designed root path and spine within 3.6 ns, clock gates at branch points, and an
+       own script measuring insertion and skew in both rates.
+     - Open: the tree and the script come with the first clock tree.
+   * - R12
+     - The cells limit of 180,000 is twice the estimate, so a much larger synthesis would
+       pass it and need about 7.9 mm2.
+     - none
+     - No change. The limit is a ceiling. N is set at the first synthesis, and the outline
+       follows the measured area.
+     - The cell count of the first synthesis, in runs/.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A macro's read data ends just after the rising edge, and the register that takes it
+       samples on that edge. With the macro clocked 0.6 ns before its register, which the
+       skew limit allows, the register takes the next value. Static timing launches the
+       data from the falling edge and shows half a cycle of hold margin.
+     - high
+     - Each read register's clock must arrive no later than its macro's, by the register's
+       hold time plus OCV and uncertainty. The tree is built that way and checked by
+       script at both corners.
+     - Open: the tree and the check come with the first clock tree.
+   * - S2
+     - Words left in the stream at a disable, or a finished dwell still in the pipeline,
+       came out after the next enable and swapped the axes from there on.
+     - high
+     - At EN low the sequencer clears the frame tags, empties the stream and its pending
+       drop, and only then gates the clocks.
+     - Bench run ``disable``.
+   * - S3
+     - A rate change shortly after a dwell's end could lose that dwell's word while the
+       next dwell was repeated, so elevation came twice.
+     - high
+     - The abort marks only the frame now at the input. The pipeline stops with the clock
+       and resumes with it, so frames already ended deliver their word.
+     - Bench run ``rate`` (a change about 100 cycles after a dwell's end).
+   * - S4
+     - ``rst_core_n`` falling soon after a rising edge cut clk_core to a 0.5 ns pulse and
+       changed macro addresses asynchronously, which can corrupt the coefficients and bin
+       table that a core reset promises to keep.
+     - high
+     - The switch stops clk_core low on each side's falling edge first, and asserts the
+       core's reset only when both sides have stopped. The macro model flags short pulses
+       and pin changes just before an edge.
+     - ``tb/clock_switch_tb.sv`` (reset at random phases), and bench run ``resets``
+       (coefficients read back after a core reset).
+   * - S5
+     - After a register-side reset, a new access could be acknowledged by the core's answer
+       to the old one, which was never performed.
+     - high
+     - The register reset crosses to the core as a level, the core drops the old access and
+       answers, and the register side starts no core access until that answer has come and
+       gone.
+     - Bench run ``resets`` and the unit test of ``mpt_regs`` (register reset with clk_core
+       stopped in mid-access).

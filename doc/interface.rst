@@ -1,0 +1,256 @@
+Sembabule-MPT interface
+=======================
+
+This document specifies what is seen at the ports and registers of ``mpt_top``. It is
+complete enough to write a testbench from, and the reference model in ``model/`` follows
+it bit for bit. The internal structure is in the plan (plan.rst).
+
+Ports
+-----
+
+All inputs are sampled and all outputs are driven on rising edges. "Active sample clock"
+means clk_a while the block runs at rate A and clk_b at rate B.
+
+========================== ===== ===== ===================================================
+Port                       Dir   Width Timed against
+========================== ===== ===== ===================================================
+clk_a                      in    1     120 MHz sample clock, rate A
+clk_b                      in    1     100 MHz sample clock, rate B, asynchronous to clk_a
+clk_reg                    in    1     50 MHz register clock, asynchronous to both
+clk_scan                   in    1     20 MHz scan shift clock
+rst_core_n                 in    1     asynchronous, active low
+rst_reg_n                  in    1     asynchronous, active low
+smp_sum_i, smp_sum_q       in    8     active sample clock (signed)
+smp_dif_i, smp_dif_q       in    8     active sample clock (signed)
+smp_valid                  in    1     active sample clock
+dif_sel                    out   2     active sample clock
+err_data                   out   32    active sample clock
+err_valid                  out   1     active sample clock
+err_ready                  in    1     active sample clock
+reg_req, reg_we            in    1     clk_reg
+reg_addr                   in    12    clk_reg (word address)
+reg_wdata                  in    32    clk_reg
+reg_rdata                  out   32    clk_reg
+reg_ack                    out   1     clk_reg
+scan_mode, scan_en         in    1     static in each mode
+scan_in                    in    16    clk_scan
+scan_out                   out   16    clk_scan, 0 while scan_mode is low
+========================== ===== ===== ===================================================
+
+Samples
+-------
+
+One complex sample per channel enters on every rising edge of the active sample clock.
+A cycle with ``smp_valid`` low enters a zero sample and marks it invalid. The sample
+counter starts at the first rising edge after the tracker starts, and every N samples
+(N = 256) make a frame.
+
+Dwells and the difference select
+--------------------------------
+
+A dwell is GUARD_FRAMES frames that are not accumulated, followed by DWELL_FRAMES frames
+that are. Dwells alternate between azimuth and elevation, starting with azimuth each time
+the tracker starts.
+
+=========== ===============================================================
+dif_sel     Meaning
+=========== ===============================================================
+00          tracker stopped (EN low, core in reset, or starting)
+01          azimuth dwell
+10          elevation dwell
+11          never driven
+=========== ===============================================================
+
+``dif_sel`` changes on the rising edge that takes in the first sample of a dwell. That
+edge is the end of the previous dwell at the ports, and latency is counted from it.
+
+A frame is bad when one of its samples is invalid or a rate change started during it.
+At the end of a bad frame, whether guard or accumulated, the dwell starts again from its
+first guard frame on the same axis, so ``dif_sel`` does not change. A dwell that
+completes gives exactly one word. Words therefore alternate strictly between azimuth and
+elevation from the start, and the first word after a start is azimuth.
+
+Because the filter bank mixes four frames, the three guard frames before the accumulated
+ones must be good too. GUARD_FRAMES is at least 3 for this reason.
+
+The error word
+--------------
+
+Per bin b the block accumulates, over the dwell's accumulated frames,
+RE = sum Re(S conj D), IM = sum Im(S conj D) and PW = sum |S|^2, each 32 bits after a
+shift by SCALE + 1. RE and IM saturate. When a PW add would exceed 2^32 - 1, that bin
+keeps all three fields at their old values for the rest of the dwell (it is held) and
+HOLD_BINS counts it.
+
+The bin table gives each bin a weight w and a noise floor f (16 bits each, unsigned).
+A bin passes when w is not zero and PW >= f * SNR_MIN (a 32-bit product). Over the passing
+bins:
+
+* A = sum w * RE, B = sum w * IM, C = sum w * PW
+* P = sum PW, F = sum f
+
+and the word is
+
+* err = trunc((PHASE_COS * A + PHASE_SIN * B) / C), saturated to 16 bits signed
+  (Q1.15), and 0 when C = 0
+* snr = floor(P / F), saturated to 0xFFFF (Q8.8), and 0 when F = 0
+* err_data = {snr[15:0], err[15:0]}
+
+trunc rounds toward zero. The exact arithmetic of every stage before the sums, with its
+roundings, is given in the plan (section "Arithmetic").
+
+As an example, let the difference channel be the sum channel scaled by 0.25 with no phase
+shift, every weight 1, every floor 0, PHASE_COS = 0x7FFF and PHASE_SIN = 0. Then
+RE = PW / 4 in every bin, C = sum PW, and err = trunc(32767 * C / 4 / C) = 8191 (0.25 in
+Q1.15).
+
+Error stream
+------------
+
+``err_data`` and ``err_valid`` form a valid/ready stream with ``err_ready``. A word moves
+on a rising edge of the active sample clock with both ``err_valid`` and ``err_ready``
+high. ``err_valid`` never falls before its word has moved, except at a rate change, a
+stop (EN low) or a core reset. ``err_data`` holds the head word while ``err_valid`` is
+high and is 0 while the stream is empty.
+
+The block holds two words. A word that finds both places full is dropped, and so is the
+next word, whatever room there is by then. Drops therefore come in azimuth and elevation
+pairs and the words that do leave still alternate. Each dropped word counts in
+DROP_COUNT and sets OVERFLOW.
+
+Each word completes its handshake within 400 cycles of its dwell's end at the ports,
+provided ``err_ready`` is high from that end until the handshake. The design gives
+about 330 cycles at N = 256 (measured by the testbench's workload run).
+
+Register port
+-------------
+
+The register port is a request and acknowledge handshake on clk_reg. The processor raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until
+``reg_ack`` is high. ``reg_ack`` is high for exactly one cycle per access, with
+``reg_rdata`` valid in that cycle for a read. The processor then lowers ``reg_req`` for
+at least one cycle before the next access. ``reg_rdata`` is 0 outside an acknowledged
+read.
+
+An access to a configuration register is answered by the register clock domain within
+four clk_reg cycles. An access that needs the core crosses to clk_core and back, which
+takes about 6 clk_reg cycles plus 6 clk_core cycles, and waits while clk_core is stopped
+(during a rate change) or the core is in reset.
+
+Register map
+~~~~~~~~~~~~
+
+============= =============== ========================================== ====== ===========
+Address       Name            Fields                                     Access Reset
+============= =============== ========================================== ====== ===========
+0x000         CTRL            0 EN, 1 RATE_SEL (0 = A, 1 = B)            RW     0
+0x001         GUARD_FRAMES    7:0, reads back at least 3                 RW     3
+0x002         DWELL_FRAMES    15:0, reads back at least 1                RW     1
+0x003         SNR_MIN         15:0, Q8.8                                 RW     0x0100
+0x004         PHASE           15:0 PHASE_COS, 31:16 PHASE_SIN, Q1.15     RW     0x00007FFF
+0x005         SCALE           3:0, products shift right by SCALE + 1     RW     0
+0x010         STATUS          0 RUNNING, 1 RATE (1 = B), 2 OVERFLOW      R, W1C 0
+0x011         LAST_WORD       15:0 LAST_SEQ, 16 LAST_AXIS, 31 WORD_SEEN  R      0
+0x012         DROP_COUNT      15:0, saturates                            R      0
+0x013         HOLD_BINS       8:0                                        R      0
+0x400-0x4FF   COEF0           {h1[n], h0[n]}                             RW     undefined
+0x500-0x5FF   COEF1           {h3[n], h2[n]}                             RW     undefined
+0x800-0x8FF   BIN             {weight[15:0], floor[15:0]}                RW     undefined
+0xC00-0xCFF   IDLE_RE         RE of the idle bank set                    R      undefined
+0xD00-0xDFF   IDLE_IM         IM of the idle bank set                    R      undefined
+0xE00-0xEFF   IDLE_PW         PW of the idle bank set                    R      undefined
+other                         reads 0, writes ignored                    
+============= =============== ========================================== ====== ===========
+
+Unused bits read 0. Writes to read-only registers and to unmapped addresses are
+acknowledged and ignored. Writing 1 to STATUS bit 2 clears OVERFLOW, and the other STATUS
+bits ignore writes. LAST_SEQ and LAST_AXIS describe the last word that completed its
+handshake (seq counts words from 0 at each start, LAST_AXIS 1 is elevation), and
+WORD_SEEN is set once any word has left since the core reset.
+
+The coefficients h0 to h3 are signed Q1.15. h0 multiplies the newest frame and h3 the
+frame three frames earlier, at the same position n in the frame.
+
+Configuration
+~~~~~~~~~~~~~
+
+GUARD_FRAMES, DWELL_FRAMES, SNR_MIN, PHASE and SCALE take effect at the next dwell start,
+so a dwell always uses one consistent set. EN and RATE_SEL act at once: EN low stops the
+tracker within a few clk_core cycles, and a change of RATE_SEL starts a rate change.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+======================================================= =============================================
+Case                                                    Outcome
+======================================================= =============================================
+Register write to COEF or BIN at the address the        The write is delayed by one clk_core cycle and
+datapath reads in that cycle                            then done. The datapath reads the old or the
+                                                        new word, depending on which frame reaches
+                                                        that address first.
+Register read of COEF or BIN while the tracker runs     Done on the other port, no delay, no effect
+                                                        on the datapath.
+Read of the idle bank set at a dwell's end              Returns the word of whichever set was idle in
+                                                        the clk_core cycle of the read, so either the
+                                                        old or the new dwell. Read LAST_WORD before
+                                                        and after to tell.
+Configuration write during a dwell                      Used from the next dwell start.
+Two configuration writes in quick succession            Both land. The core takes the newest complete
+                                                        set at a dwell start.
+Rate change with words waiting in the stream            Words stay and leave after the stream reopens.
+Back-pressure when a word is ready                      Pair drop, as above.
+EN low with words waiting or a dwell in the pipeline    Stream emptied, pending drop cleared, frames
+                                                        in flight discarded. The next start begins
+                                                        with azimuth and seq 0.
+======================================================= =============================================
+
+Rate change
+-----------
+
+Writing RATE_SEL starts a rate change once the core sees it. The core marks the current
+frame bad, so the dwell at the input is repeated on its own axis, lowers ``err_valid`` and
+ignores ``err_ready``, and then lets the clock switch hand over. The outgoing clock stops
+low within four of its cycles and the incoming one starts within four of its own after it
+sees the outgoing one stopped. clk_core never carries a pulse shorter than half a period
+of the faster clock. The stream reopens eight cycles after clk_core runs again. Frames that
+had already ended keep going when the clock returns, so a dwell that ended before the rate
+change still gives its word, and the first new word comes from the next full dwell at the
+new rate. A change back during a handover waits until the handover ends. A switch to a
+clock that never starts leaves clk_core stopped until ``rst_core_n``.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and released through synchronizers inside the
+block.
+
+=============================== =========================================================
+Event                           Outcome
+=============================== =========================================================
+rst_core_n alone                clk_core stops low, then the core resets: sequencer,
+                                pipeline tags, stream (``err_valid`` 0, words lost),
+                                ``dif_sel`` 00, status. Configuration (held in the register
+                                domain) is sent to the core again after release, and
+                                memory contents are kept. After release clk_core starts on
+                                the rate that RATE_SEL selects, and with EN still high the
+                                tracker starts again with azimuth.
+rst_reg_n alone                 CTRL and configuration return to their reset values, so EN
+                                falls and the tracker stops, and RATE_SEL returns to A. An
+                                access in progress is dropped without ``reg_ack``. The core
+                                drops its side of it and answers the reset before the
+                                register side takes a new core access.
+Access during either reset      Not taken. ``reg_ack`` stays low while rst_reg_n is low.
+                                A core access waits while the core is in reset.
+Access in the first cycle after Taken and answered normally.
+a reset ends
+=============================== =========================================================
+
+Memory contents are undefined after power-up. Software loads COEF0, COEF1 and BIN before
+it sets EN.
+
+Scan
+----
+
+With ``scan_mode`` high, clk_scan clocks every scanned flop, both reset pins act directly,
+and ``scan_en`` high shifts 16 chains from ``scan_in`` to ``scan_out``. The clock switch's
+own flops are not on the chains. ``scan_out`` is 0 while ``scan_mode`` is low.
