@@ -19,6 +19,9 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   localparam real LOSS_DELAY = 0.05;
   localparam real MIN_PULSE = 0.8955;
   localparam real SETUP = 0.2;
+  // Pins carry power-up state until the core reset has acted, which happens with the clock
+  // stopped, so the checks start at the first edge after a stop of at least this long.
+  localparam real ARMING_GAP = 20.0;
 
   reg [31:0] mem [0:255];
 
@@ -34,12 +37,15 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   realtime fall0;
   realtime pins0_changed;
   realtime pins1_changed;
+  reg      armed;
 
+  // unit testbenches reset every pin before the first edge and may check from the start
   initial begin
-    rise0 = -100.0;
+    rise0 = 0.0;
     fall0 = -100.0;
     pins0_changed = -100.0;
     pins1_changed = -100.0;
+    armed = $test$plusargs("memory_checks_from_start");
   end
 
   // pin activity near an edge
@@ -48,9 +54,11 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   // port 0
   always @(posedge clk0) begin
-    if ($realtime - fall0 < MIN_PULSE)
+    if ($realtime - rise0 >= ARMING_GAP)
+      armed = 1'b1;
+    if (armed && $realtime - fall0 < MIN_PULSE)
       $error("%m: clk0 low pulse of %0.3f ns", $realtime - fall0);
-    if (!csb0 && pins0_changed < $realtime && $realtime - pins0_changed < SETUP)
+    if (armed && !csb0 && pins0_changed < $realtime && $realtime - pins0_changed < SETUP)
       $error("%m: port 0 pins changed %0.3f ns before the clock edge", $realtime - pins0_changed);
     rise0 = $realtime;
     csb0_q = csb0;
@@ -58,13 +66,13 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     wmask0_q = wmask0;
     addr0_q = addr0;
     din0_q = din0;
-    if (!csb0 && !web0 && !csb1 && addr0 == addr1)
+    if (armed && !csb0 && !web0 && !csb1 && addr0 == addr1)
       $error("%m: read on port 1 and write on port 0 at address %0d in one cycle", addr0);
     #(LOSS_DELAY) dout0 = 32'hxxxxxxxx;
   end
 
   always @(negedge clk0) begin
-    if ($realtime - rise0 < MIN_PULSE)
+    if (armed && $realtime - rise0 < MIN_PULSE)
       $error("%m: clk0 high pulse of %0.3f ns", $realtime - rise0);
     fall0 = $realtime;
     if (!csb0_q && !web0_q) begin
@@ -79,7 +87,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   // port 1
   always @(posedge clk1) begin
-    if (!csb1 && pins1_changed < $realtime && $realtime - pins1_changed < SETUP)
+    if (armed && !csb1 && pins1_changed < $realtime && $realtime - pins1_changed < SETUP)
       $error("%m: port 1 pins changed %0.3f ns before the clock edge", $realtime - pins1_changed);
     csb1_q = csb1;
     addr1_q = addr1;
