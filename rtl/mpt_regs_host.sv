@@ -182,19 +182,20 @@ module mpt_regs_host (
       reg_rdata <= '0;
     end else begin
       reg_ack <= 1'b0;
+      reg_rdata <= '0;
       case (port_state)
         PORT_IDLE: begin
           if (reg_req && core_address) begin
             port_state <= PORT_CORE;
           end else if (reg_req) begin
-            reg_rdata <= local_rdata;
+            reg_rdata <= reg_we ? '0 : local_rdata;
             reg_ack <= 1'b1;
             port_state <= PORT_RELEASE;
           end
         end
         PORT_CORE: begin
           if (access_done) begin
-            reg_rdata <= access_rdata;
+            reg_rdata <= reg_we ? '0 : access_rdata;
             reg_ack <= 1'b1;
             port_state <= PORT_RELEASE;
           end
