@@ -24,11 +24,6 @@ $root/rtl/mpt_clock_switch.sv
 $root/tb/clock_switch_tb.sv
 EOF
 
-# team simulator, taking FILES TOP SEED
-simulate() {
-  poppy sim -f "$1" --top "$2" --seed "$3" --timescale 1ns/1ps --threads 1 --build-threads 2
-}
-
 log=$work/run.log
 case $simulator in
   verilator)
@@ -37,7 +32,7 @@ case $simulator in
     "$work/obj/$top" +verilator+seed+"$seed" +verilator+error+limit+100000 +verilator+quiet | tee "$log"
     ;;
   sim)
-    (cd "$work" && simulate "$files" "$top" "$seed") | tee "$log"
+    (cd "$work" && "$root/tools/simulate.sh" "$files" "$top" "$seed") | tee "$log"
     ;;
   *)
     echo "unknown simulator $simulator" >&2

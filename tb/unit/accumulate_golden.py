@@ -13,21 +13,23 @@ from mpt_model import MASK32, accumulate_step  # noqa: E402
 
 
 def frame_plan():
-    """(kind, set) per frame. kind: guard, stop (guard with run low for a while), or the
-    accumulated frames first, middle, last and single (first and last at once)."""
+    """Frame kinds in order. guard: no accumulation. stop: a guard frame with run low for a
+    while. cut: a middle frame that a stop ends early. The accumulated kinds are first, middle,
+    last and single (first and last at once)."""
     return [
-        ("guard", 0),
-        ("first", 0), ("middle", 0), ("middle", 0), ("last", 0),
-        ("stop", 0),
-        # a dwell on set 1 that is abandoned after its first frame, then repeated
-        ("first", 1), ("guard", 1), ("guard", 1),
-        ("first", 1), ("middle", 1), ("last", 1),
-        ("guard", 0),
-        ("single", 0),
-        ("guard", 0),
-        # the next dwell lands on the idle set, as a restart after a stop can
-        ("first", 0), ("last", 0),
-        ("stop", 0), ("guard", 0),
+        "guard",
+        "first", "middle", "middle", "last",
+        "stop",
+        # a dwell that goes bad in its third frame and is repeated
+        "first", "middle", "guard", "guard", "guard",
+        "first", "middle", "last",
+        "guard",
+        "single",
+        "guard",
+        # a stop in the second frame of a dwell, then the dwell again from the start
+        "first", "cut", "guard", "guard", "guard",
+        "first", "last",
+        "stop", "guard",
     ]
 
 
@@ -41,9 +43,9 @@ def products(rng, n, kind):
         pw[4] = 0xF0000000
         re[7] = 0x7F000000
         im[8] = -0x7F000000
-    elif kind in ("middle", "last"):
+    elif kind in ("middle", "last", "cut"):
         pw[3] = 0x50000000
-        pw[4] = 0x0FFFFFFF if kind == "middle" else 0
+        pw[4] = 0 if kind == "last" else 0x0FFFFFFF
         re[7] = 0x7F000000
         im[8] = -0x7F000000
         # large powers put a random tenth of the bins into the hold
@@ -67,32 +69,45 @@ def main():
     rng = np.random.default_rng(args.seed)
     entries = [[None] * n for _ in range(2)]
 
+    # Every dwell writes the set that is not idle, and a completed dwell makes its set the
+    # idle one. The set bit of the stimulus is not driven, it tells the testbench where the
+    # writes must go.
+    idle_set = 1
     stimulus = []
     finals = []
     idle = []
     holds = []
-    for kind, bank in frame_plan():
+    for kind in frame_plan():
+        live_set = idle_set ^ 1
         re, im, pw = products(rng, n, kind)
-        acc = kind in ("first", "middle", "last", "single")
+        acc = kind in ("first", "middle", "last", "single", "cut")
         first = kind in ("first", "single")
         last = kind in ("last", "single")
         for position in range(n):
             b = bitrev(position, bits)
-            run = 0 if kind == "stop" and n // 4 <= position < n // 2 else 1
-            flags = (run << 4) | (acc << 3) | (first << 2) | (last << 1) | bank
+            stopped = kind in ("stop", "cut") and n // 4 <= position < n // 2
+            run = int(not stopped)
+
+            # The tags are still up in the first stopped cycle and come back cleared after the
+            # stop, as the cross-spectrum unit gives them.
+            tagged = acc and (kind != "cut" or position <= n // 4)
+            flags = (run << 4) | (tagged << 3) | (first << 2) | (last << 1) | live_set
             stimulus.append((flags << 104) | (b << 96) | ((int(re[b]) & MASK32) << 64)
                             | ((int(im[b]) & MASK32) << 32) | int(pw[b]))
-            if acc:
-                entry = accumulate_step(entries[bank][b], int(re[b]), int(im[b]), int(pw[b]), first)
-                entries[bank][b] = entry
+
+            # a cut dwell is started again with a first frame, so its sums are not followed
+            if acc and kind != "cut":
+                entry = accumulate_step(entries[live_set][b], int(re[b]), int(im[b]), int(pw[b]), first)
+                entries[live_set][b] = entry
                 if last:
                     end = int(position == n - 1)
                     finals.append((end << 104) | (b << 96) | ((entry[0] & MASK32) << 64)
                                   | ((entry[1] & MASK32) << 32) | entry[2])
         if last:
             for field in range(3):
-                idle.extend(entries[bank][b][field] & MASK32 for b in range(n))
-            holds.append(sum(1 for b in range(n) if entries[bank][b][3]))
+                idle.extend(entries[live_set][b][field] & MASK32 for b in range(n))
+            holds.append(sum(1 for b in range(n) if entries[live_set][b][3]))
+            idle_set = live_set
 
     os.makedirs(args.out, exist_ok=True)
 

@@ -30,7 +30,7 @@ module accumulate_tb;
   logic            in_acc;
   logic            in_first;
   logic            in_last;
-  logic            in_set;
+  logic            live_set;
   logic [LOGN-1:0] lookup_bin;
   logic            lookup_last;
   logic            final_valid;
@@ -40,7 +40,6 @@ module accumulate_tb;
   logic [LOGN-1:0] final_bin;
   logic            final_end;
   logic [8:0]      hold_bins;
-  logic            idle_set;
   logic            bank_req;
   logic [9:0]      bank_addr;
   logic            bank_done;
@@ -58,7 +57,6 @@ module accumulate_tb;
     .in_acc      (in_acc),
     .in_first    (in_first),
     .in_last     (in_last),
-    .in_set      (in_set),
     .lookup_bin  (lookup_bin),
     .lookup_last (lookup_last),
     .final_valid (final_valid),
@@ -68,7 +66,6 @@ module accumulate_tb;
     .final_bin   (final_bin),
     .final_end   (final_end),
     .hold_bins   (hold_bins),
-    .idle_set    (idle_set),
     .bank_req    (bank_req),
     .bank_addr   (bank_addr),
     .bank_done   (bank_done),
@@ -94,7 +91,7 @@ module accumulate_tb;
   // drive one product a cycle
   initial begin
     if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "build/unit/accumulate";
+      cases = "build/unit/accumulate/vectors";
     end
     $readmemh({cases, "/stimulus.hex"}, stimulus);
     $readmemh({cases, "/final.hex"}, expected_final);
@@ -103,7 +100,7 @@ module accumulate_tb;
     $readmemh({cases, "/count.hex"}, counts);
 
     run = 1'b0;
-    {in_acc, in_first, in_last, in_set} = '0;
+    {in_acc, in_first, in_last, live_set} = '0;
     bin = '0;
     re = '0;
     im = '0;
@@ -114,7 +111,7 @@ module accumulate_tb;
 
     for (int index = 0; index < int'(counts[0]); index++) begin
       #1;
-      {run, in_acc, in_first, in_last, in_set} = stimulus[index][108:104];
+      {run, in_acc, in_first, in_last, live_set} = stimulus[index][108:104];
       bin = stimulus[index][96 +: LOGN];
       re = stimulus[index][95:64];
       im = stimulus[index][63:32];
@@ -168,31 +165,54 @@ module accumulate_tb;
     end
   end
 
-  // dwell ends: HOLD_BINS and the idle set
+  // dwell ends and writes into the macros
+  // The idle set starts at 1 and becomes the set of each completed dwell. No write may go into
+  // it, neither from a dwell that is started again nor after a stop.
   int dwells = 0;
+  int idle_set = 1;
   int dwell_set [$];
+  int set_writes [2] = '{0, 0};
+  logic [1:0] set_written;
+
+  assign set_written[0] = u_dut.u_acc_re0.rw_en && u_dut.u_acc_re0.rw_we
+                          || u_dut.u_acc_im0.rw_en && u_dut.u_acc_im0.rw_we
+                          || u_dut.u_acc_pw0.rw_en && u_dut.u_acc_pw0.rw_we;
+  assign set_written[1] = u_dut.u_acc_re1.rw_en && u_dut.u_acc_re1.rw_we
+                          || u_dut.u_acc_im1.rw_en && u_dut.u_acc_im1.rw_we
+                          || u_dut.u_acc_pw1.rw_en && u_dut.u_acc_pw1.rw_we;
 
   always @(posedge clk) begin
     if (rst_n && run && in_acc && in_last && bin == LOGN'(N - 1)) begin
-      dwell_set.push_back(int'(in_set));
+      dwell_set.push_back(int'(live_set));
     end
   end
 
   always @(posedge clk) begin
+    if (rst_n) begin
+      for (int set = 0; set < 2; set++) begin
+        set_writes[set] += int'(set_written[set]);
+      end
+      if (set_written[idle_set]) begin
+        fail($sformatf("cycle %0d: write into the idle set %0d", cycle, idle_set));
+      end
+    end
     if (rst_n && final_valid && final_end) begin
-      int set_now;
-      set_now = dwell_set.pop_front();
+      idle_set = dwell_set.pop_front();
       checks++;
-      if (hold_bins !== expected_hold[dwells][8:0] || idle_set !== 1'(set_now)) begin
-        fail($sformatf("dwell %0d: HOLD_BINS %0d idle set %0d, expected %0d and %0d",
-                       dwells, hold_bins, idle_set, expected_hold[dwells], set_now));
+      if (hold_bins !== expected_hold[dwells][8:0]) begin
+        fail($sformatf("dwell %0d: HOLD_BINS %0d, expected %0d", dwells, hold_bins, expected_hold[dwells]));
       end
       dwells++;
     end
   end
 
-  // register reads of the idle set, checked against every dwell the read may have seen
+  // Register reads of the idle set, checked against every dwell the read may have seen. Half
+  // of them take the bin whose live-set read is issued in the same cycle. A read never waits,
+  // so every one takes the same number of cycles.
   int reads = 0;
+  int busy_reads = 0;
+  int stopped_reads = 0;
+  int shortest_read = 1000;
   int longest_read = 0;
 
   initial begin
@@ -208,17 +228,20 @@ module accumulate_tb;
       @(posedge clk);
       #1;
       field = $urandom_range(0, 15) == 0 ? 3 : $urandom_range(0, 2);
-      word_bin = $urandom_range(0, N - 1);
+      word_bin = $urandom_range(0, 1) ? int'(bin) : $urandom_range(0, N - 1);
       bank_addr = {2'(field), 8'(word_bin)};
       bank_req = 1'b1;
       first_dwell = dwells;
       start = cycle;
+      busy_reads += int'(run && in_acc);
+      stopped_reads += int'(!run);
       @(posedge clk);
       #1 bank_req = 1'b0;
       while (!bank_done) begin
         @(posedge clk);
       end
       longest_read = (cycle - start > longest_read) ? cycle - start : longest_read;
+      shortest_read = (cycle - start < shortest_read) ? cycle - start : shortest_read;
       matched = 1'b0;
       for (int dwell = first_dwell; dwell <= dwells; dwell++) begin
         if (field == 3 ? bank_rdata === '0
@@ -242,8 +265,13 @@ module accumulate_tb;
       fail($sformatf("%0d final values and %0d dwells seen, expected %0d and %0d",
                      final_index, dwells, counts[1], counts[2]));
     end
-    $display("accumulate_tb N=%0d: %0d final values, %0d dwells, %0d register reads (longest %0d cycles)",
-             N, final_index, dwells, reads, longest_read);
+    if (shortest_read != longest_read) begin
+      fail($sformatf("register reads took %0d to %0d cycles", shortest_read, longest_read));
+    end
+    $display("accumulate_tb N=%0d: %0d final values, %0d dwells, writes %0d into set 0 and %0d into set 1",
+             N, final_index, dwells, set_writes[0], set_writes[1]);
+    $display("accumulate_tb: %0d register reads of %0d cycles, %0d during accumulation, %0d while stopped",
+             reads, longest_read, busy_reads, stopped_reads);
     if (errors != 0) begin
       $fatal(1, "accumulate_tb: %0d of %0d checks failed", errors, checks);
     end

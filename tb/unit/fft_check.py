@@ -123,13 +123,15 @@ def simulate(n, folder, cycles, simulator, seed):
             "-GN=%d" % n, "-GCYCLES=%d" % cycles, "--Mdir", "obj", "-o", "fft_tb",
         ] + sources
         subprocess.run(command, cwd=folder, check=True, stdout=subprocess.DEVNULL)
-        run = subprocess.run(["./obj/fft_tb"], cwd=folder, capture_output=True, text=True)
+        run = subprocess.run(["./obj/fft_tb", "+memory_checks_from_start"], cwd=folder, capture_output=True,
+                             text=True)
     else:
-        command = [
-            "poppy", "sim", "--top", "fft_tb", "--seed", str(seed), "--threads", "2",
-            "-DFUNCTIONAL", "-DUNIT_DELAY=", "-nospecify",
-            "-GN=%d" % n, "-GCYCLES=%d" % cycles,
-        ] + sources
+        # defines, parameters and sources go to the simulator in a file list
+        with open(os.path.join(folder, "files.f"), "w") as handle:
+            handle.write("\n".join(["-DFUNCTIONAL", "-DUNIT_DELAY=", "-GN=%d" % n, "-GCYCLES=%d" % cycles]
+                                   + sources) + "\n")
+        command = [os.path.join(ROOT, "tools", "simulate.sh"), "files.f", "fft_tb", str(seed),
+                   "+memory_checks_from_start"]
         run = subprocess.run(command, cwd=folder, capture_output=True, text=True)
     output = run.stdout + run.stderr
     return run.returncode == 0 and "fft_tb: PASSED" in output, output
@@ -139,8 +141,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sizes", type=int, nargs="+", default=[256, 64])
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--simulator", choices=["verilator", "poppy"], default="verilator")
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "fft", "unit"))
+    parser.add_argument("--simulator", choices=["verilator", "sim"], default="verilator")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "fft"))
     args = parser.parse_args()
 
     passed = 0

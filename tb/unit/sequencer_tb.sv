@@ -38,7 +38,6 @@ module sequencer_tb;
   logic            tag_acc;
   logic            tag_first;
   logic            tag_last;
-  logic            tag_set;
   logic            tag_axis;
   logic [15:0]     tag_seq;
   logic [3:0]      tag_scale;
@@ -86,7 +85,6 @@ module sequencer_tb;
     .tag_acc        (tag_acc),
     .tag_first      (tag_first),
     .tag_last       (tag_last),
-    .tag_set        (tag_set),
     .tag_axis       (tag_axis),
     .tag_seq        (tag_seq),
     .tag_scale      (tag_scale),
@@ -185,7 +183,6 @@ module sequencer_tb;
     logic        acc;
     logic        first;
     logic        last;
-    logic        set;
     logic        axis;
     logic [15:0] seq;
     logic [3:0]  scale;
@@ -199,7 +196,6 @@ module sequencer_tb;
   int          m_f;
   bit          m_accumulate;
   bit          m_axis;
-  bit          m_set;
   int          m_seq;
   bit          m_bad;
   int          m_guard;
@@ -227,7 +223,7 @@ module sequencer_tb;
   endfunction
 
   function automatic tag_t dut_tag();
-    return {tag_acc, tag_first, tag_last, tag_set, tag_axis, tag_seq, tag_scale, tag_snr_min, tag_phase_cos, tag_phase_sin};
+    return {tag_acc, tag_first, tag_last, tag_axis, tag_seq, tag_scale, tag_snr_min, tag_phase_cos, tag_phase_sin};
   endfunction
 
   task automatic model_latch();
@@ -263,7 +259,6 @@ module sequencer_tb;
       m_f = 0;
       m_accumulate = 1'b0;
       m_axis = 1'b0;
-      m_set = 1'b0;
       m_seq = 0;
       m_bad = 1'b0;
       model_latch();
@@ -273,7 +268,6 @@ module sequencer_tb;
         tag.acc = m_accumulate && !bad_now;
         tag.first = tag.acc && m_f == 0;
         tag.last = tag.acc && m_f == m_dwell - 1;
-        tag.set = m_set;
         tag.axis = m_axis;
         tag.seq = 16'(m_seq);
         tag.scale = m_scale;
@@ -296,7 +290,6 @@ module sequencer_tb;
           m_accumulate = 1'b0;
           m_f = 0;
           m_axis = !m_axis;
-          m_set = !m_set;
           m_seq++;
           model_latch();
         end else begin
@@ -380,13 +373,13 @@ module sequencer_tb;
   end
 
   // helpers
-  function automatic logic [21:0] short_tag(input bit acc, input bit first, input bit last,
-                                            input bit set, input bit axis, input int seq);
-    return {acc, first, last, set, axis, 1'b0, 16'(seq)};
+  function automatic logic [19:0] short_tag(input bit acc, input bit first, input bit last, input bit axis,
+                                            input int seq);
+    return {acc, first, last, axis, 16'(seq)};
   endfunction
 
-  function automatic logic [21:0] shorten(input tag_t tag);
-    return {tag.acc, tag.first, tag.last, tag.set, tag.axis, 1'b0, tag.seq};
+  function automatic logic [19:0] shorten(input tag_t tag);
+    return {tag.acc, tag.first, tag.last, tag.axis, tag.seq};
   endfunction
 
   task automatic cycles(input int count);
@@ -422,8 +415,8 @@ module sequencer_tb;
     run_request = 1'b1;
   endtask
 
-  // compare the tags seen at fft_first with a list of {acc, first, last, set, axis, seq}
-  task automatic expect_tags(input logic [21:0] want [$], input string name);
+  // compare the tags seen at fft_first with a list of {acc, first, last, axis, seq}
+  task automatic expect_tags(input logic [19:0] want [$], input string name);
     check(seen_tags.size() >= want.size(), name, $sformatf("%0d tags seen, %0d expected", seen_tags.size(), want.size()));
     for (int i = 0; i < want.size() && i < seen_tags.size(); i++) begin
       check(shorten(seen_tags[i]) == want[i], name, $sformatf("tag %0d is %h, expected %h", i, shorten(seen_tags[i]), want[i]));
@@ -431,13 +424,13 @@ module sequencer_tb;
   endtask
 
   // guard frames, then the first accumulated frames of a dwell of the given length
-  function automatic void push_dwell(ref logic [21:0] list [$], input int guard, input int accumulated,
-                                     input int dwell, input bit set, input bit axis, input int seq);
+  function automatic void push_dwell(ref logic [19:0] list [$], input int guard, input int accumulated,
+                                     input int dwell, input bit axis, input int seq);
     for (int i = 0; i < guard; i++) begin
-      list.push_back(short_tag(0, 0, 0, set, axis, seq));
+      list.push_back(short_tag(0, 0, 0, axis, seq));
     end
     for (int i = 0; i < accumulated; i++) begin
-      list.push_back(short_tag(1, i == 0, i == dwell - 1, set, axis, seq));
+      list.push_back(short_tag(1, i == 0, i == dwell - 1, axis, seq));
     end
   endfunction
 
@@ -494,7 +487,7 @@ module sequencer_tb;
   endtask
 
   // scenarios
-  logic [21:0] want [$];
+  logic [19:0] want [$];
   int          changes_before;
 
   initial begin
@@ -524,7 +517,7 @@ module sequencer_tb;
     wait_position(4, 1'b0, 1, 0);
     want.delete();
     for (int d = 0; d < 4; d++) begin
-      push_dwell(want, 3, 2, 2, d[0], d[0], d);
+      push_dwell(want, 3, 2, 2, d[0], d);
     end
     expect_tags(want, "frame counting");
     check(dif_sel_changes.size() >= 5, "dif_sel timing", "too few dif_sel changes");
@@ -541,7 +534,7 @@ module sequencer_tb;
     check(dif_sel == 2'b10 && chan_index == 0 && m_f == 0 && !m_accumulate, "dif_sel timing",
           "dif_sel not changed with the first sample of the dwell");
 
-    // invalid sample in a guard frame: restart on the same axis and set
+    // invalid sample in a guard frame: restart on the same axis
     core_reset();
     enable();
     wait_position(1, 1'b0, 1, 4);
@@ -549,11 +542,11 @@ module sequencer_tb;
     changes_before = dif_sel_changes.size();
     wait_position(3, 1'b0, 1, 0);
     want.delete();
-    push_dwell(want, 3, 2, 2, 0, 0, 0);
-    want.push_back(short_tag(0, 0, 0, 1, 1, 1));
-    want.push_back(short_tag(0, 0, 0, 1, 1, 1));
-    push_dwell(want, 3, 2, 2, 1, 1, 1);
-    push_dwell(want, 3, 2, 2, 0, 0, 2);
+    push_dwell(want, 3, 2, 2, 0, 0);
+    want.push_back(short_tag(0, 0, 0, 1, 1));
+    want.push_back(short_tag(0, 0, 0, 1, 1));
+    push_dwell(want, 3, 2, 2, 1, 1);
+    push_dwell(want, 3, 2, 2, 0, 2);
     expect_tags(want, "restart in guard frame");
     check(dif_sel_changes.size() - changes_before == 2, "restart in guard frame", "dif_sel changed at the restart");
 
@@ -566,12 +559,12 @@ module sequencer_tb;
     invalid_next_sample();
     wait_position(2, 1'b0, 2, 3);
     want.delete();
-    push_dwell(want, 3, 1, 2, 0, 0, 0);
-    want.push_back(short_tag(0, 0, 0, 0, 0, 0));
-    push_dwell(want, 3, 2, 2, 0, 0, 0);
-    push_dwell(want, 3, 1, 2, 1, 1, 1);
-    want.push_back(short_tag(0, 0, 0, 1, 1, 1));
-    push_dwell(want, 3, 2, 2, 1, 1, 1);
+    push_dwell(want, 3, 1, 2, 0, 0);
+    want.push_back(short_tag(0, 0, 0, 0, 0));
+    push_dwell(want, 3, 2, 2, 0, 0);
+    push_dwell(want, 3, 1, 2, 1, 1);
+    want.push_back(short_tag(0, 0, 0, 1, 1));
+    push_dwell(want, 3, 2, 2, 1, 1);
     expect_tags(want, "restart in accumulate frame");
 
     // configuration is taken at the next dwell start
@@ -582,8 +575,8 @@ module sequencer_tb;
     cfg_scale = 4'd9;
     wait_position(2, 1'b0, 1, 0);
     want.delete();
-    push_dwell(want, 3, 2, 2, 0, 0, 0);
-    push_dwell(want, 3, 3, 3, 1, 1, 1);
+    push_dwell(want, 3, 2, 2, 0, 0);
+    push_dwell(want, 3, 3, 3, 1, 1);
     expect_tags(want, "dwell configuration");
     check(seen_tags.size() > 7 && seen_tags[4].scale == 4'd5 && seen_tags[7].scale == 4'd9, "dwell configuration",
           "scale not latched at the dwell start");
@@ -599,7 +592,7 @@ module sequencer_tb;
     @(negedge clk_core);
     check(dut_tag() == '0, "empty tag", "empty tag not held");
 
-    // disable: flush, then run low; the restart begins at azimuth, set 0, seq 0
+    // disable: flush, then run low; the restart begins at azimuth with seq 0
     wait_position(3, 1'b1, 0, 2);
     run_request = 1'b0;
     @(negedge clk_core);
@@ -614,8 +607,8 @@ module sequencer_tb;
     enable();
     wait_position(0, 1'b1, 0, 2);
     check(seen_tags.size() >= 1 && seen_tags[0] == '0, "disable", "the strobe left in flight did not give an empty tag");
-    check(dif_sel_changes.size() > changes_before && dif_sel == 2'b01 && m_seq == 0 && !m_set, "disable",
-          "no fresh start on azimuth, set 0, seq 0");
+    check(dif_sel_changes.size() > changes_before && dif_sel == 2'b01 && m_seq == 0, "disable",
+          "no fresh start on azimuth with seq 0");
 
     // rate change two cycles after a dwell ends: that word is still tagged, the next dwell restarts
     core_reset();
@@ -625,9 +618,9 @@ module sequencer_tb;
     rate_change(1'b1, 1'b0, "rate change");
     wait_position(2, 1'b0, 1, 0);
     want.delete();
-    want.push_back(short_tag(1, 0, 1, 0, 0, 0));
-    want.push_back(short_tag(0, 0, 0, 1, 1, 1));
-    push_dwell(want, 3, 2, 2, 1, 1, 1);
+    want.push_back(short_tag(1, 0, 1, 0, 0));
+    want.push_back(short_tag(0, 0, 0, 1, 1));
+    push_dwell(want, 3, 2, 2, 1, 1);
     expect_tags(want, "rate change");
     check(status_rate == 1'b1 && switch_count == 1, "rate change", "the clock did not switch to B");
 

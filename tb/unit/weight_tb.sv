@@ -215,7 +215,7 @@ module weight_tb;
     logic [31:0] data;
     logic [71:0] tag;
     if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "build/unit/weight";
+      cases = "build/unit/weight/vectors";
     end
     $readmemh({cases, "/table.hex"}, tables);
     $readmemh({cases, "/final.hex"}, finals);

@@ -36,13 +36,12 @@ def main():
     bits = log2_exact(args.n)
     rng = np.random.default_rng(args.seed)
 
-    stimulus = []
-    expected = []
+    cycles = []
     run = 1
     for cycle in range(args.cycles):
-        # gaps of one to five cycles in run
+        # gaps of one to eight cycles in run
         if run and rng.random() < 0.02:
-            run, gap = 0, int(rng.integers(1, 6))
+            run, gap = 0, int(rng.integers(1, 9))
         elif not run:
             gap -= 1
             run = int(gap == 0)
@@ -51,23 +50,32 @@ def main():
         s_re, s_im, d_re, d_im = operands(rng, kind)
         scale = int(rng.choice((0, 15))) if rng.random() < 0.3 else int(rng.integers(0, 16))
         pos = int(rng.integers(0, args.n))
-        tags = int(rng.integers(0, 16))
+        tags = int(rng.integers(0, 8))
+        cycles.append((run, tags, scale, pos, s_re, s_im, d_re, d_im))
 
+    # The tags clear on every edge with run low, so a cycle's tags reach the output only if
+    # the two cycles after it run too. The testbench runs on after the last vector.
+    stimulus = []
+    expected = []
+    runs = [cycle[0] for cycle in cycles] + [1, 1]
+    for index, (run, tags, scale, pos, s_re, s_im, d_re, d_im) in enumerate(cycles):
         re, im, pw = mpt_model.xspec(s_re, s_im, d_re, d_im, scale)
-        stimulus.append((run << 80) | (tags << 76) | (scale << 72) | (pos << 64)
+        out_tags = tags if runs[index + 1] and runs[index + 2] else 0
+        stimulus.append((run << 79) | (tags << 76) | (scale << 72) | (pos << 64)
                         | ((s_re & 0xFFFF) << 48) | ((s_im & 0xFFFF) << 32) | ((d_re & 0xFFFF) << 16)
                         | (d_im & 0xFFFF))
-        expected.append((bitrev(pos, bits) << 100) | (tags << 96) | ((re & 0xFFFFFFFF) << 64)
+        expected.append((bitrev(pos, bits) << 99) | (out_tags << 96) | ((re & 0xFFFFFFFF) << 64)
                         | ((im & 0xFFFFFFFF) << 32) | (pw & 0xFFFFFFFF))
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.hex"), "w") as out:
-        out.writelines("%021x\n" % word for word in stimulus)
+        out.writelines("%020x\n" % word for word in stimulus)
     with open(os.path.join(args.out, "expected.hex"), "w") as out:
         out.writelines("%027x\n" % word for word in expected)
     with open(os.path.join(args.out, "counts.hex"), "w") as out:
         out.write("%08x\n" % len(stimulus))
-    print("%d cycles, %d with run high" % (len(stimulus), sum(word >> 80 for word in stimulus)))
+    print("%d cycles, %d with run high, %d gaps in run" % (len(stimulus), sum(runs[:-2]),
+                                                           sum(1 for a, b in zip(runs, runs[1:]) if a and not b)))
     return 0
 
 

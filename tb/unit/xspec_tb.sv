@@ -16,13 +16,13 @@ module xspec_tb;
   logic [15:0]     d_re = '0;
   logic [15:0]     d_im = '0;
   logic [LOGN-1:0] pos = '0;
-  logic [3:0]      tags = '0;
+  logic [2:0]      tags = '0;
   logic [3:0]      scale = '0;
   logic [31:0]     re;
   logic [31:0]     im;
   logic [31:0]     pw;
   logic [LOGN-1:0] bin;
-  logic [3:0]      out_tags;
+  logic [2:0]      out_tags;
 
   always #5 clk = ~clk;
 
@@ -36,24 +36,22 @@ module xspec_tb;
     .d_re      (d_re),
     .d_im      (d_im),
     .pos       (pos),
-    .tag_acc   (tags[3]),
-    .tag_first (tags[2]),
-    .tag_last  (tags[1]),
-    .tag_set   (tags[0]),
+    .tag_acc   (tags[2]),
+    .tag_first (tags[1]),
+    .tag_last  (tags[0]),
     .scale     (scale),
     .re        (re),
     .im        (im),
     .pw        (pw),
     .bin       (bin),
-    .out_acc   (out_tags[3]),
-    .out_first (out_tags[2]),
-    .out_last  (out_tags[1]),
-    .out_set   (out_tags[0])
+    .out_acc   (out_tags[2]),
+    .out_first (out_tags[1]),
+    .out_last  (out_tags[0])
   );
 
   // vectors
-  logic [80:0]  stimulus [MAX_CYCLES];
-  logic [107:0] expected [MAX_CYCLES];
+  logic [79:0]  stimulus [MAX_CYCLES];
+  logic [106:0] expected [MAX_CYCLES];
   int           cycle_count;
 
   task automatic load_vectors();
@@ -92,7 +90,7 @@ module xspec_tb;
   int taken [$];
 
   task automatic watch_outputs(input logic run_before);
-    logic [107:0] want;
+    logic [106:0] want;
     if (taken.size() < LATENCY) begin
       if (bin !== '0 || out_tags !== '0) begin
         fail($sformatf("bin %0d tags %b after reset", bin, out_tags));
@@ -105,10 +103,37 @@ module xspec_tb;
     if (want[95:64] == 32'h40000000 || want[31:0] == 32'h40000000 || want[63:32] == 32'hc0000000) begin
       at_limits++;
     end
-    if ({bin, out_tags, re, im, pw} !== {want[100 +: LOGN], want[99:0]}) begin
+
+    // the data hold while stopped, the tags clear at once
+    if (!run_before) begin
+      want[98:96] = '0;
+    end
+    if ({bin, out_tags, re, im, pw} !== {want[99 +: LOGN], want[98:0]}) begin
       fail($sformatf("vector %0d: got bin %0d tags %b %08x %08x %08x, expected bin %0d tags %b %08x %08x %08x",
                      taken[taken.size() - LATENCY], bin, out_tags, re, im, pw,
-                     want[100 +: LOGN], want[99:96], want[95:64], want[63:32], want[31:0]));
+                     want[99 +: LOGN], want[98:96], want[95:64], want[63:32], want[31:0]));
+    end
+  endtask
+
+  // tags zero from the third stopped cycle until run rises
+  int stopped_cycles = 0;
+  int stop_checks = 0;
+  int stop_gaps = 0;
+
+  task automatic watch_stop(input logic run_before);
+    if (run_before) begin
+      stopped_cycles = 0;
+      return;
+    end
+    stopped_cycles++;
+    if (stopped_cycles == 3) begin
+      stop_gaps++;
+    end
+    if (stopped_cycles >= 3) begin
+      stop_checks++;
+      if (out_tags !== '0) begin
+        fail($sformatf("tags %b in stopped cycle %0d", out_tags, stopped_cycles));
+      end
     end
   endtask
 
@@ -126,8 +151,9 @@ module xspec_tb;
         taken.push_back(cycle - 1);
       end
       watch_outputs(run_before);
+      watch_stop(run_before);
       if (cycle < cycle_count) begin
-        {run, tags, scale} = stimulus[cycle][80:72];
+        {run, tags, scale} = stimulus[cycle][79:72];
         pos = stimulus[cycle][64 +: LOGN];
         {s_re, s_im, d_re, d_im} = stimulus[cycle][63:0];
       end else begin
@@ -138,7 +164,8 @@ module xspec_tb;
 
     $display("xspec_tb N=%0d: %0d outputs compared (%0d while run was low), %0d at the limits of re, im or pw",
              N, compared, idle_compared, at_limits);
-    if (compared == 0 || at_limits == 0) begin
+    $display("xspec_tb: tags checked in %0d cycles of %0d stops of three cycles or more", stop_checks, stop_gaps);
+    if (compared == 0 || at_limits == 0 || stop_checks == 0) begin
       fail("the vectors did not reach the checks");
     end
     if (errors != 0) begin
