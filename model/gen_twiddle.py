@@ -18,16 +18,16 @@ def word(re, im):
 
 
 def table_block(length, opening):
-    wr, wi = mpt_fft.twiddle_table(length)
+    # one entry for every position of the block, so every entry is reached in each frame
     lines = [
         "  %s (L == %d) begin : g_length_%d" % (opening, length, length),
         "    always_comb begin",
-        "      case (index)",
+        "      case (position)",
     ]
-    for m, (re, im) in enumerate(zip(wr, wi)):
-        lines.append("        %d: word = %s;" % (m, word(re, im)))
+    for position, m in enumerate(mpt_fft.twiddle_index(length)):
+        re, im = mpt_fft.twiddle(length, int(m))
+        lines.append("        %d: word = %s;" % (position, word(re, im)))
     lines += [
-        "        default: word = '0;",
         "      endcase",
         "    end",
     ]
@@ -40,7 +40,7 @@ def render():
         "module mpt_twiddle_rom #(",
         "  parameter int L = 256",
         ") (",
-        "  input  logic [$clog2(L)-1:0] index,",
+        "  input  logic [$clog2(L)-1:0] position,",
         "  output logic signed [15:0]   w_re,",
         "  output logic signed [15:0]   w_im",
         ");",

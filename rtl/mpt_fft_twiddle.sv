@@ -1,5 +1,5 @@
-// Twiddle multiplier after the second butterfly of a stage of length L. The table index is
-// m = (i % (L/4)) * [0,2,1,3][i / (L/4)] for position i of the sample in its block. We start the lookup from
+// Twiddle multiplier after the second butterfly of a stage of length L. The table holds, for position i of
+// the sample in its block, W_L(m) with m = (i % (L/4)) * [0,2,1,3][i / (L/4)]. We start the lookup from
 // early_index, the frame index of the sample that arrives two cycles later, so the table word is ready when
 // that sample reaches the multiplier. The output follows the input by three cycles.
 module mpt_fft_twiddle #(
@@ -15,33 +15,27 @@ module mpt_fft_twiddle #(
 );
 
   logic [1:0]         quarter;
-  logic [BITS-3:0]    remainder;
-  logic [BITS-1:0]    term_once;
-  logic [BITS-1:0]    term_twice;
-  logic [BITS-1:0]    rom_index;
+  logic [BITS-1:0]    position;
   logic signed [15:0] rom_re;
   logic signed [15:0] rom_im;
   logic signed [15:0] weight_re;
   logic signed [15:0] weight_im;
 
   // The two butterflies before us have delayed the data by 3L/4 in the block, so the position is the raw
-  // index plus L/4. The factor [0,2,1,3][q] is q with its two bits swapped.
+  // index plus L/4.
   assign quarter = early_index[BITS-1:BITS-2] + 2'd1;
-  assign remainder = early_index[BITS-3:0];
-  assign term_once = quarter[1] ? BITS'(remainder) : '0;
-  assign term_twice = quarter[0] ? BITS'({remainder, 1'b0}) : '0;
 
   always_ff @(posedge clk) begin
-    rom_index <= term_once + term_twice;
+    position <= {quarter, early_index[BITS-3:0]};
   end
 
   // table lookup
   mpt_twiddle_rom #(
     .L (L)
   ) u_rom (
-    .index (rom_index),
-    .w_re  (rom_re),
-    .w_im  (rom_im)
+    .position (position),
+    .w_re     (rom_re),
+    .w_im     (rom_im)
   );
 
   always_ff @(posedge clk) begin
