@@ -1,0 +1,215 @@
+# Floorplan: outline, keep-out, memory columns, pins, rows and taps
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+source flow/views.tcl
+read_verilog $::env(NETLIST)
+link_design mpt_top
+read_sdc constraints/common.sdc
+read_sdc constraints/rate_a.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um { value } { return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }] }
+
+# Measured area
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master getName] eq $sram_master } {
+    set macro_area [expr { $macro_area + $area }]
+    lappend macros $inst
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+puts [format "cells %.0f um2, %d memories %.0f um2" $cell_area [llength $macros] $macro_area]
+
+# Core at 55% utilization, 1.5 times as wide as high. Rows are 2.72 um and sites 0.46 um.
+set utilization 0.55
+set aspect 1.5
+set row_height 2.72
+set site_width 0.46
+set core_area [expr { ($cell_area + $macro_area) / $utilization }]
+set core_width [expr { $site_width * round(sqrt($core_area * $aspect) / $site_width) }]
+set core_height [expr { $row_height * round(sqrt($core_area / $aspect) / $row_height) }]
+
+# The outline is limited to 7 mm2. If the cells need more, the core shrinks and the
+# utilization rises, which the report below shows.
+set margin_x 10.12
+set margin_top 10.0
+set margin_bottom 10.88
+set die_limit 7.0e6
+set die_area [expr { ($core_width + 2 * $margin_x) * ($core_height + $margin_top + $margin_bottom) }]
+if { $die_area > $die_limit } {
+  set scale [expr { sqrt($die_limit / $die_area) }]
+  set core_width [expr { $site_width * floor(($core_width * $scale - 2 * $margin_x) / $site_width) }]
+  set core_height [expr { $row_height * floor(($core_height * $scale - $margin_top - $margin_bottom) / $row_height) }]
+  puts "Warning: the die is held to 7 mm2, so the core is smaller than 55% utilization asks"
+}
+set die_width [expr { $core_width + 2 * $margin_x }]
+set die_height [expr { $core_height + $margin_top + $margin_bottom }]
+set core_x0 $margin_x
+set core_y0 $margin_bottom
+set core_x1 [expr { $core_x0 + $core_width }]
+set core_y1 [expr { $core_y0 + $core_height }]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+puts [format "die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, utilization %.1f%%" \
+  $die_width $die_height [expr { $die_width * $die_height / 1e6 }] $core_width $core_height \
+  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+
+# Keep-out for the sample-clock PLL: northwest corner, 20% of the die width by 25% of its
+# height, closed to cells and to wires on every layer, the power grid included.
+set keepout_x1 [expr { 0.20 * $die_width }]
+set keepout_y0 [expr { 0.75 * $die_height }]
+set keepout [list 0 [expr { round($keepout_y0 * $dbu) }] [expr { round($keepout_x1 * $dbu) }] [expr { round($die_height * $dbu) }]]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] in { ROUTING CUT } } {
+    odb::dbObstruction_create $block $layer {*}$keepout
+  }
+}
+
+# Rows in the keep-out start at its east edge.
+set site_dbu [expr { round($site_width * $dbu) }]
+set row_x0 [expr { round($core_x0 * $dbu) }]
+set row_start [expr { $row_x0 + $site_dbu * int(ceil(double([lindex $keepout 2] - $row_x0) / $site_dbu)) }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= [lindex $keepout 1] } { continue }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set sites [expr { ([$box xMax] - $row_start) / $site_dbu }]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_start [$box yMin] $orient HORIZONTAL $sites $site_dbu
+}
+
+# Memory columns, west to east in the order of the data flow. Each entry is a memory
+# (found by its name among the instances of the memory master), its column, and its
+# orientation: the read port's controls on the east edge face the logic that reads it
+# every cycle. A memory's supply ring has upright met4 bars, which the met5 straps cross
+# only while the memory is unturned or mirrored, so no memory is turned by 90 degrees.
+set placement {
+  u_tap0 1 R0   u_tap1 1 R0   u_tap2 1 R0
+  u_fft_sum* 2 R0   u_coef0 2 MY   u_coef1 2 MY   u_fft_dif* 2 R0
+  u_acc_re0 3 R0   u_acc_im0 3 R0   u_acc_pw0 3 R0
+  u_acc_re1 4 MY   u_acc_im1 4 MY   u_acc_pw1 4 MY   u_bin 4 R0
+}
+
+# Logic between the columns, in shares of the free width: capture and the clock switch to
+# the west, the filter bank, the two transforms and cross-spectrum, the accumulate adders,
+# and the weighting and error stream to the east.
+set shares { 150 230 550 130 183 }
+set macro_width [um [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [um [[[lindex $macros 0] getMaster] getHeight]]
+set free_width [expr { $core_width - 4 * $macro_width }]
+set share_sum [tcl::mathop::+ {*}$shares]
+set x $core_x0
+set column_x {}
+foreach share [lrange $shares 0 3] {
+  set x [expr { $x + $free_width * $share / $share_sum }]
+  set x [expr { $core_x0 + $site_width * round(($x - $core_x0) / $site_width) }]
+  lappend column_x $x
+  set x [expr { $x + $macro_width }]
+}
+
+# Memories stand with their top edges 0.8 um above a line of the 6.9 um global-routing grid,
+# where their north pins route cleanly, so they are stacked on a pitch of whole steps. At
+# least 80 um lie between them for the data buses on their north and south edges, up to
+# 160 um where the column has room. The core edge is on the row grid and can't also meet
+# that rule, so the south member stands at least 16 um above it, on rows long enough for
+# taps. Column 1 stays below the keep-out.
+set step 6.9
+set bottom_y [expr { $core_y0 + 16.0 }]
+set bottom_y [expr { $step * ceil(($bottom_y + $macro_height - 0.8) / $step) + 0.8 - $macro_height }]
+set least_pitch [expr { $step * ceil(($macro_height + 80.0) / $step) }]
+set most_pitch [expr { $step * ceil(($macro_height + 160.0) / $step) }]
+foreach column { 1 2 3 4 } {
+  set members {}
+  foreach { pattern number orient } $placement {
+    if { $number != $column } { continue }
+    set found {}
+    foreach inst $macros {
+      if { [string match "*$pattern.*" [$inst getName]] } { lappend found $inst }
+    }
+    if { [llength $found] != 1 } { error "memory $pattern: [llength $found] instances match" }
+    lappend members [lindex $found 0] $orient
+  }
+  set count [expr { [llength $members] / 2 }]
+  set top_limit [expr { $column == 1 ? $keepout_y0 - 20.0 : $core_y1 - 20.0 }]
+  set pitch [expr { $step * floor(($top_limit - $bottom_y - $macro_height) / ($count - 1) / $step) }]
+  set pitch [expr { min($pitch, $most_pitch) }]
+  if { $pitch < $least_pitch } { error "column $column does not fit under its limit" }
+  # North first in the list
+  set y [expr { $bottom_y + ($count - 1) * $pitch }]
+  foreach { inst orient } $members {
+    place_macro -macro_name [$inst getName] -location [list [lindex $column_x [expr { $column - 1 }]] $y] \
+      -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set y [expr { $y - $pitch }]
+  }
+  puts [format "column %d: %d memories at x %.2f um, pitch %.1f um" $column $count \
+    [lindex $column_x [expr { $column - 1 }]] $pitch]
+}
+
+# Taps every 14 um, rows cut 2 um clear of the memories
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
+
+# Pins: clocks, samples and the feed switch select on the west edge below the keep-out,
+# the error stream on the east edge, and the register port, resets and scan on the south
+# edge between the memory columns.
+proc port_names { patterns } {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_name $port] }
+  }
+  return $names
+}
+set pin_margin 10.0
+set south_free {}
+set x 0.0
+foreach column $column_x {
+  lappend south_free [list [expr { $x + $pin_margin }] [expr { $column - $pin_margin }]]
+  set x [expr { $column + $macro_width }]
+}
+lappend south_free [list [expr { $x + $pin_margin }] [expr { $die_width - $pin_margin }]]
+
+# Scan pins go in pairs, scan_in and scan_out of one chain side by side, spread evenly
+# from west to east over the south edge between the columns. Chains are stitched later
+# by location, and each runs from its pair up into its own strip of the die and back.
+set free_length 0.0
+foreach span $south_free { set free_length [expr { $free_length + [lindex $span 1] - [lindex $span 0] }] }
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set along [expr { $free_length * ($chain + 0.5) / 16 }]
+  foreach span $south_free {
+    set length [expr { [lindex $span 1] - [lindex $span 0] }]
+    if { $along < $length } { break }
+    set along [expr { $along - $length }]
+  }
+  set x [expr { [lindex $span 0] + $along }]
+  place_pin -pin_name "scan_in\[$chain\]" -layer met2 -location [list [expr { $x - 1.0 }] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer met2 -location [list [expr { $x + 1.0 }] 0] -force_to_die_boundary
+}
+
+set_io_pin_constraint -pin_names [port_names { clk_a clk_b clk_reg clk_scan smp_* dif_sel* }] \
+  -region [format "left:%.2f-%.2f" $core_y0 [expr { $keepout_y0 - $pin_margin }]]
+set_io_pin_constraint -pin_names [port_names { err_* }] -region right:*
+set_io_pin_constraint -pin_names [port_names { reg_* rst_* scan_mode scan_en }] -region bottom:*
+set excluded [list -exclude top:* -exclude [format "left:%.2f-%.2f" [expr { $keepout_y0 - $pin_margin }] $die_height]]
+foreach column $column_x {
+  lappend excluded -exclude [format "bottom:%.2f-%.2f" [expr { $column - $pin_margin }] [expr { $column + $macro_width + $pin_margin }]]
+}
+place_pins -hor_layers met3 -ver_layers met2 {*}$excluded
+
+file mkdir $::env(STAGE_DIR)
+write_db $::env(STAGE_DIR)/floorplan.odb
+write_def $::env(STAGE_DIR)/floorplan.def
