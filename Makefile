@@ -24,7 +24,7 @@ export STAGE_DIR = $(BUILD)/layout
 
 # Stages run one at a time, since the machine is shared.
 .NOTPARALLEL:
-.PHONY: all synth floorplan pdn scan place check clean FORCE
+.PHONY: all synth floorplan pdn scan place check clean FORCE test test-model test-units test-switch test-bench early ci
 
 all: place
 
@@ -89,3 +89,30 @@ check: $(STAGE_DIR)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Tests. The model's self-tests, every unit testbench, the clock switch's own test and the
+# top-level testbench, which the sign-off command runs together with its lock and design checks.
+PYTHON = /usr/bin/python3
+
+test-model:
+	$(PYTHON) model/mpt_fft.py
+	$(PYTHON) model/mpt_model.py --self-test
+
+test-units:
+	tb/unit/run.sh
+
+test-switch:
+	tb/run_clock_switch.sh sim 1
+
+test-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function
+
+test: test-model test-units test-switch test-bench
+
+# Constraints and taps on the placed design, in every mode and corner
+early: $(STAGE_DIR)/place.odb
+	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/place.def --out build/signoff/early
+
+# Everything that continuous integration runs
+ci: test place check early
+

@@ -33,3 +33,7 @@ reason = "scan chains are stitched after placement and reach scan_out through a 
 workload = "test=workload"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the memory's typical Liberty asks 0.04 ns of slew on its address and mask pins, which no cell of the kit drives; they are held to the SDC's max transition"
