@@ -77,7 +77,7 @@ The error word
 --------------
 
 Per bin b the block accumulates, over the dwell's accumulated frames,
-RE = sum Re(S conj D), IM = sum Im(S conj D) and PW = sum |S|^2, each 32 bits after a
+RE = sum Re(S conj D), IM = sum Im(S conj D) and PW = sum \|S\|^2, each 32 bits after a
 shift by SCALE + 1. RE and IM saturate. When a PW add would exceed 2^32 - 1, that bin
 keeps all three fields at their old values for the rest of the dwell (it is held) and
 HOLD_BINS counts it.

@@ -4,7 +4,7 @@ Sembabule-MPT design plan
 Sembabule-MPT is the pseudo-monopulse tracker of a teleport tracking receiver. It takes
 complex sum and difference samples from the RF front end, splits both into N = 256 bins
 with a 4-tap polyphase filter bank and an N-point FFT, and accumulates per bin the
-cross-spectrum S conj(D) and the sum power |S|^2 over a dwell. In the last frame of each
+cross-spectrum S conj(D) and the sum power \|S\|^2 over a dwell. In the last frame of each
 dwell every bin's final sums are weighted by its SNR as they are written, and two divides
 reduce them to one 16-bit error and one 16-bit SNR, which leave on a valid/ready stream.
 The feed switch alternates the difference channel between azimuth and elevation dwells
@@ -22,22 +22,42 @@ Samples move west to east through one pipeline that advances on every clk_core c
 while the tracker runs. There are no stalls: a missing sample enters as zero and is
 marked, and the latency of every unit is a fixed number of cycles.
 
-===================== ====================================================== =====================
-Unit (module)         Function                                               Macros
-===================== ====================================================== =====================
-mpt_clock_switch      glitch-free switch between clk_a and clk_b
-mpt_capture           input registers, invalid-sample mark
-mpt_sequencer         sample, frame and dwell counters, ``dif_sel``, frame
-                      tags, abort and repeat, rate-change protocol
-mpt_channelizer       4-tap polyphase filter, both channels                   tap0-2, coef0-1
-mpt_fft (two)         radix-2\ :sup:`2` single-delay-feedback FFT              one buffer each
-mpt_xspec             S conj(D), \|S\|\ :sup:`2`, scaling
-mpt_accumulate        read-modify-write of three fields, ping-pong sets,      acc_re0/1, acc_im0/1,
-                      overflow hold                                          acc_pw0/1
-mpt_weight            SNR test, weighted sums, the two divides               bin
-mpt_err_stream        two-word FIFO, valid/ready, pair drop
-mpt_regs              register port, configuration, core access handshake
-===================== ====================================================== =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Function
+     - Macros
+   * - mpt_clock_switch
+     - glitch-free switch between clk_a and clk_b
+     -
+   * - mpt_capture
+     - input registers, invalid-sample mark
+     -
+   * - mpt_sequencer
+     - sample, frame and dwell counters, ``dif_sel``, frame tags, abort and repeat, rate-change protocol
+     -
+   * - mpt_channelizer
+     - 4-tap polyphase filter, both channels
+     - tap0-2, coef0-1
+   * - mpt_fft (two)
+     - radix-2^2 single-delay-feedback FFT
+     - one buffer each
+   * - mpt_xspec
+     - S conj(D), sum power, scaling
+     -
+   * - mpt_accumulate
+     - read-modify-write of three fields, ping-pong sets, overflow hold
+     - acc_re0/1, acc_im0/1, acc_pw0/1
+   * - mpt_weight
+     - SNR test, weighted sums, the two divides
+     - bin
+   * - mpt_err_stream
+     - two-word FIFO, valid/ready, pair drop
+     -
+   * - mpt_regs
+     - register port, configuration, core access handshake
+     -
 
 Memories, clock gates, clock muxes and synchronizers sit behind the wrappers ``mpt_sram``,
 ``mpt_clock_gate``, ``mpt_clock_mux2``, ``mpt_sync`` and ``mpt_reset_sync``.
@@ -58,7 +78,7 @@ Channelizer
 For frame m and position n, with coefficients h0 to h3 from coef0 and coef1 at address n,
 each of the four real components c gives
 
-.. code-block:: none
+::
 
    v.c = sat16((h0[n] x_m[n].c + h1[n] x_m-1[n].c + h2[n] x_m-2[n].c + h3[n] x_m-3[n].c + 64) >>> 7)
 
@@ -70,10 +90,10 @@ two cycles later with the frame one step newer.
 FFT
 ~~~
 
-The transform is the decimation-in-frequency radix-2\ :sup:`2` algorithm, written here in
+The transform is the decimation-in-frequency radix-2^2 algorithm, written here in
 block form. The pipeline gives identical numbers.
 
-.. code-block:: none
+::
 
    L = N
    while L >= 4:
@@ -98,7 +118,7 @@ is 32767/32768 and not 1.
 Cross-spectrum and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. code-block:: none
+::
 
    re = (S.re D.re + S.im D.im) >>> (SCALE + 1)
    im = (S.im D.re - S.re D.im) >>> (SCALE + 1)
@@ -274,7 +294,7 @@ Area and outline
 The estimate before synthesis is about 1.0 mm2 of standard cells. At the starting
 utilization of 55%, with the macros counted,
 
-.. code-block:: none
+::
 
    core area = (1.0 + 2.670) / 0.55 = 6.67 mm2
    width     = sqrt(6.67 * 1.5) = 3.163 mm,  height = 6.67 / 3.163 = 2.109 mm
