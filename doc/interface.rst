@@ -175,8 +175,11 @@ Configuration
 ~~~~~~~~~~~~~
 
 GUARD_FRAMES, DWELL_FRAMES, SNR_MIN, PHASE and SCALE take effect at the next dwell start,
-so a dwell always uses one consistent set. EN and RATE_SEL act at once: EN low stops the
-tracker within a few clk_core cycles, and a change of RATE_SEL starts a rate change.
+so a dwell always uses one consistent set. GUARD_FRAMES and DWELL_FRAMES are raised to
+their minimums when written. EN and RATE_SEL act at once: EN low stops the tracker within
+a few clk_core cycles, and a change of RATE_SEL starts a rate change, also while the
+tracker is stopped. EN high starts the tracker only once the core holds the configuration
+written before it, so the first dwell after a start always uses that configuration.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -198,7 +201,9 @@ Configuration write during a dwell                      Used from the next dwell
 Two configuration writes in quick succession            Both land. The core takes the newest complete
                                                         set at a dwell start.
 Rate change with words waiting in the stream            Words stay and leave after the stream reopens.
-Back-pressure when a word is ready                      Pair drop, as above.
+Back-pressure when a word is ready                      Pair drop, as above. A word that arrives in
+                                                        the cycle in which the full stream hands
+                                                        over its head word is still dropped.
 EN low with words waiting or a dwell in the pipeline    Stream emptied, pending drop cleared, frames
                                                         in flight discarded. The next start begins
                                                         with azimuth and seq 0.
