@@ -7,11 +7,16 @@ module mpt_reset_sync (
   output logic rst_out_n
 );
 
+  logic clear_n;
   logic first;
   logic second;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // In scan the reset pin clears these flops too, because they sit on a chain and the
+  // tester must be able to reset every scanned flop from a pin.
+  assign clear_n = scan_mode ? scan_rst_n : rst_in_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       first <= 1'b0;
       second <= 1'b0;
     end else begin
