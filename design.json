@@ -51,7 +51,7 @@
   },
   {
    "port": "clk_scan",
-   "period_ns": null,
+   "period_ns": 50.0,
    "target_ns": 50.0
   }
  ],
@@ -87,7 +87,9 @@
    "+test=bins",
    "+test=saturate",
    "+test=collide",
-   "+test=disable"
+   "+test=disable",
+   "+test=reconfigure",
+   "+test=scan"
   ]
  },
  "spec": "doc/interface.rst",

@@ -8,7 +8,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mpt_model import Tracker, as_config, pack_bin, pack_coef, sample_to_word  # noqa: E402
+from mpt_model import Tracker, as_config, pack_bin, pack_coef, sample_to_word, unpack_coef  # noqa: E402
 
 N = 256
 REGISTERS = ("GUARD_FRAMES", "DWELL_FRAMES", "SNR_MIN", "PHASE", "SCALE", "RATE_SEL")
@@ -189,12 +189,12 @@ def case_masked(rng):
 
 def case_saturate(rng):
     # A tone of amplitude 100 in bin 37 gives about 3.3e8 of power a frame, so the bin is held
-    # after 13 frames, and its RE field saturates some frames before that.
+    # after 13 frames. At a phase of 0.8 rad its RE and IM fields both saturate before that.
     params = registers(GUARD_FRAMES=3, DWELL_FRAMES=16, SNR_MIN=0x0100, PHASE=phase_word(0), SCALE=0)
     length = dwell_samples(params)
     total = 2 * length
     sum_channel = tones(total, [(37, 100, 0.4), (90, 24, 2.0)])
-    dif_channel = 0.93 * np.exp(0.2j) * sum_channel + rng.normal(0, 1, total)
+    dif_channel = 0.93 * np.exp(0.8j) * sum_channel + rng.normal(0, 1, total)
     return with_bins(rng, params, single_tap_coef(rng, spread=150), to_samples(sum_channel, dif_channel))
 
 
@@ -224,6 +224,59 @@ def case_backpressure(rng):
     return with_bins(rng, params, prototype_coef(rng), constant_dwells(rng, params, 12))
 
 
+def case_reconfigure(rng):
+    """Small powers at SCALE 15, so that C stays below 256 and every low bit of the numerator
+    reaches err. SNR_MIN above 0x8000 keeps bin 141 (floor 1) out of the sums, so F is 0 until
+    the update lowers SNR_MIN. The prior set differs in every register."""
+    params = registers(GUARD_FRAMES=4, DWELL_FRAMES=2, SNR_MIN=0x8001, PHASE=phase_word(-50), SCALE=15)
+    prior = registers(GUARD_FRAMES=3, DWELL_FRAMES=1, SNR_MIN=0x0100, PHASE=phase_word(30), SCALE=2)
+    update = registers(GUARD_FRAMES=4, DWELL_FRAMES=2, SNR_MIN=0x0100, PHASE=phase_word(125), SCALE=14)
+    count = 6
+    length = dwell_samples(params)
+    total = count * length
+    sum_channel = tones(total, [(23, 6, 0.5), (141, 18, 2.2)])
+    sum_channel += rng.normal(0, 0.4, total) + 1j * rng.normal(0, 0.4, total)
+    dif_channel = np.zeros(total, dtype=complex)
+    for dwell in range(count):
+        part = slice(dwell * length, (dwell + 1) * length)
+        dif_channel[part] = rng.uniform(0.2, 0.45) * np.exp(1j * rng.uniform(0, 2 * np.pi)) * sum_channel[part]
+
+    bins = [pack_bin(0, 0)] * N
+    for b in rng.choice(N, 40, replace=False):
+        bins[b] = pack_bin(int(rng.integers(1, 4)), int(rng.integers(1, 8)))
+    bins[23] = pack_bin(1, 0)
+    bins[141] = pack_bin(1, 1)
+
+    # the bench writes the update one frame into dwell 2, so it counts from dwell 3
+    extra = {"prior": prior, "update": (2, update)}
+    return params, single_tap_coef(rng, spread=300), bins, to_samples(sum_channel, dif_channel), extra
+
+
+def case_scan(rng):
+    """Two dwells with full-scale corners. At 16 positions all four taps are 32767 and the
+    samples repeat a quarter-turn pattern at n0, n0 + 64, n0 + 128 and n0 + 192, which
+    saturates the filter bank both ways and drives the first FFT stage into the twiddle
+    multiplier's saturation, once for each sign of re and im."""
+    params = registers(GUARD_FRAMES=3, DWELL_FRAMES=1, SNR_MIN=0x0100, PHASE=phase_word(40), SCALE=3)
+    length = dwell_samples(params)
+    corners = [(127, 127), (-128, 127), (-128, -128), (127, -128)]
+    groups = [(8 + 8 * turn, corners[turn:] + corners[:turn]) for turn in range(4)]
+
+    coef0, coef1 = prototype_coef(rng)
+    taps = unpack_coef(coef0, coef1)
+    for first, _ in groups:
+        taps[:, first::64] = 32767
+    coef = pack_coef(*taps)
+
+    sum_channel, dif_channel = tracking_dwells(rng, [length] * 2)
+    samples = to_samples(sum_channel, dif_channel)
+    for frame in range(2 * length // N):
+        for first, pattern in groups:
+            for quarter, (re, im) in enumerate(pattern):
+                samples[frame * N + first + 64 * quarter] = (1, re, im, re, im)
+    return with_bins(rng, params, coef, samples)
+
+
 CASES = {
     "workload": case_workload,
     "restart": case_restart,
@@ -234,6 +287,8 @@ CASES = {
     "saturate": case_saturate,
     "rate": case_rate,
     "backpressure": case_backpressure,
+    "reconfigure": case_reconfigure,
+    "scan": case_scan,
 }
 
 
@@ -245,8 +300,15 @@ def write_lines(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(root, name, params, coef, bins, samples):
-    result = Tracker(N).run(params, coef, bins, samples)
+def write_case(root, name, params, coef, bins, samples, extra=None):
+    extra = extra or {}
+    updates = []
+    if "update" in extra:
+        dwell, update = extra["update"]
+        if as_config(update).guard != as_config(params).guard or as_config(update).dwell != as_config(params).dwell:
+            raise SystemExit("case %s: the update must keep GUARD_FRAMES and DWELL_FRAMES" % name)
+        updates = [(dwell * dwell_samples(params) + N, update)]
+    result = Tracker(N).run(params, coef, bins, samples, updates=updates)
     words = result.words
     if not words:
         raise SystemExit("case %s gives no word" % name)
@@ -266,6 +328,11 @@ def write_case(root, name, params, coef, bins, samples):
     write_lines(os.path.join(folder, "count.hex"), [len(words)], 8)
     write_lines(os.path.join(folder, "acc.hex"), [v & 0xFFFFFFFF for v in re + im + pw], 8)
     write_lines(os.path.join(folder, "status.hex"), [result.hold_bins], 8)
+    if "prior" in extra:
+        write_lines(os.path.join(folder, "prior.hex"), [extra["prior"][key] for key in REGISTERS], 8)
+    if "update" in extra:
+        dwell, update = extra["update"]
+        write_lines(os.path.join(folder, "update.hex"), [dwell] + [update[key] for key in REGISTERS], 8)
 
     bad = sum(frame.bad for frame in result.frames)
     print("%-13s %6d samples  %2d words  %2d bad frames  HOLD_BINS %d  words %s" % (
@@ -284,8 +351,7 @@ def main():
     for name in args.names or CASES:
         # each case has its own seed, so one case can change without moving the others
         rng = np.random.default_rng(sum(ord(c) * 131 ** i for i, c in enumerate(name)) & 0xFFFFFFFF)
-        params, coef, bins, samples = CASES[name](rng)
-        result = write_case(args.out, name, params, coef, bins, samples)
+        result = write_case(args.out, name, *CASES[name](rng))
         if name == "saturate" and result.hold_bins < 1:
             raise SystemExit("saturate: no bin is held")
     return 0

@@ -19,6 +19,7 @@ module mpt_tb;
   localparam realtime DRIVE_DELAY = 1.0;
   localparam realtime LOOK_DELAY = 0.5;
   localparam realtime WATCHDOG_NS = 4.0e6;
+  localparam realtime SCAN_HALF_PERIOD = 25.0;
 
   // register map
   localparam int ADDR_CTRL = 'h000;
@@ -104,11 +105,13 @@ module mpt_tb;
   // run state
   localparam int RULES = 12;
   string test_name;
+  bit scan_run;
   int errors;
   int rule_repeats [0:RULES-1];
   bit finished;
 
   // clocks
+  logic reg_clock;
   real period_a;
   realtime high_a;
   realtime low_a;
@@ -132,6 +135,7 @@ module mpt_tb;
   bit stopping;
   int stop_cycle;
   bit handover_pending;
+  bit closing_expected;
   bit handover_armed;
   bit handover_target;
   int handover_cycles;
@@ -194,6 +198,7 @@ module mpt_tb;
   bit bin_known [0:N-1];
   bit reg_judging;
   bit reg_abandon;
+  bit abandon_now;
   int reg_since_reset;
   logic ack_before;
   int reg_accesses;
@@ -211,6 +216,11 @@ module mpt_tb;
   string request_what;
   logic [31:0] request_data;
   bit request_acked;
+  int request_linger;
+
+  // configuration sets of the reconfigure run
+  logic [31:0] prior [0:5];
+  logic [31:0] update [0:6];
 
   // collision traffic
   bit collide_stop;
@@ -305,10 +315,26 @@ module mpt_tb;
     end
   end
 
+  // In the scan run clk_scan clocks the register side and the core, and clk_reg is ignored.
+  initial begin
+    if ($test$plusargs("test=scan")) begin
+      #(SCAN_HALF_PERIOD + 4.2);
+      forever begin
+        clk_scan = 1'b1;
+        #(SCAN_HALF_PERIOD);
+        clk_scan = 1'b0;
+        #(SCAN_HALF_PERIOD);
+      end
+    end
+  end
+
+  assign reg_clock = scan_run ? clk_scan : clk_reg;
+
   // bench state at time 0, before any clock edge
   initial begin
+    scan_run = $test$plusargs("test=scan");
     clk_scan = 1'b0;
-    scan_mode = 1'b0;
+    scan_mode = scan_run;
     scan_en = 1'b0;
     scan_in = 16'h0;
     rst_core_n = 1'b1;
@@ -340,6 +366,7 @@ module mpt_tb;
     stopping = 1;
     stop_cycle = 0;
     handover_pending = 0;
+    closing_expected = 0;
     handover_armed = 0;
     handover_target = 0;
     handover_cycles = 0;
@@ -364,6 +391,7 @@ module mpt_tb;
     overflow_model = 0;
     reg_judging = 0;
     reg_abandon = 0;
+    abandon_now = 0;
     reg_since_reset = 0;
     ack_before = 1'b0;
     reg_accesses = 0;
@@ -501,21 +529,29 @@ module mpt_tb;
 
   always @(posedge clk_a) begin
     #(DRIVE_DELAY);
-    if (!on_b)
+    if (!scan_run && !on_b)
       core_cycle();
   end
 
   always @(posedge clk_b) begin
     #(DRIVE_DELAY);
-    if (on_b)
+    if (!scan_run && on_b)
       core_cycle();
+  end
+
+  always @(posedge clk_scan) begin
+    #(DRIVE_DELAY);
+    core_cycle();
   end
 
   // During a rate change the bench learns the new clock from the first output change that
   // falls on one of its rising edges. Outputs are registers on clk_core, so in a zero-delay
-  // simulation they change in the same time step as the clock edge.
+  // simulation they change in the same time step as the clock edge. A word that waits when
+  // the change starts must be withdrawn on an edge of the outgoing clock.
   always @(dif_sel or err_valid or err_data) begin
     if (handover_pending) begin
+      if (closing_expected && err_valid !== 1'b1 && $realtime == (handover_target ? rise_a : rise_b))
+        closing_expected = 0;
       if (handover_target && $realtime == rise_b && $realtime != rise_a)
         handover_done();
       else if (!handover_target && $realtime == rise_a && $realtime != rise_b)
@@ -524,6 +560,9 @@ module mpt_tb;
   end
 
   task automatic handover_done();
+    if (closing_expected)
+      fail("err_valid was still high when clk_core was handed over");
+    closing_expected = 0;
     on_b = handover_target;
     handover_pending = 0;
     handover_armed = 0;
@@ -778,14 +817,14 @@ module mpt_tb;
     int target;
     target = cycle + count;
     while (cycle < target && !finished)
-      @(posedge clk_a or posedge clk_b);
+      @(posedge clk_a or posedge clk_b or posedge clk_scan);
   endtask
 
   task automatic wait_dwells(input int count, input int limit);
     int begin_cycle;
     begin_cycle = cycle;
     while (dwells_done < count && !finished) begin
-      @(posedge clk_a or posedge clk_b);
+      @(posedge clk_a or posedge clk_b or posedge clk_scan);
       if (cycle - begin_cycle > limit) begin
         fail($sformatf("no end of dwell %0d within %0d cycles", count - 1, limit));
         return;
@@ -797,7 +836,7 @@ module mpt_tb;
     int begin_cycle;
     begin_cycle = cycle;
     while (expect_next < count && !finished) begin
-      @(posedge clk_a or posedge clk_b);
+      @(posedge clk_a or posedge clk_b or posedge clk_scan);
       if (cycle - begin_cycle > limit) begin
         fail($sformatf("word %0d did not come within %0d cycles (%0d dwells done)", count - 1, limit,
                        dwells_done));
@@ -814,7 +853,7 @@ module mpt_tb;
 
   // Protocol checks, half way between the edge and the bench's own drive point, so that
   // reg_req still shows what the block saw on the edge.
-  always @(posedge clk_reg) begin
+  always @(posedge reg_clock) begin
     #(LOOK_DELAY);
     if (reg_judging && !finished) begin
       if ($isunknown(reg_ack))
@@ -827,7 +866,7 @@ module mpt_tb;
         fail_rule(9, "reg_ack high for more than one cycle");
       if (!(reg_ack === 1'b1 && reg_we === 1'b0) && reg_rdata !== 32'h0)
         fail_rule(10, $sformatf("reg_rdata is %h outside an acknowledged read", reg_rdata));
-      if (scan_out !== 16'h0)
+      if (!scan_run && scan_out !== 16'h0)
         fail_rule(11, "scan_out is not 0 with scan_mode low");
     end
     ack_before = reg_ack;
@@ -885,8 +924,15 @@ module mpt_tb;
     reg_request(0, address, 32'h0, 0, CHECK_MASKED, expected, mask, what);
   endtask
 
+  task automatic slow_access(input bit write, input int address, input logic [31:0] value, input int cycles);
+    request_linger = cycles;
+    reg_request(write, address, value, 0, write ? CHECK_NONE : CHECK_MODEL, 32'h0, 32'h0, "");
+    request_linger = 0;
+  endtask
+
   initial begin
     request_pending = 0;
+    request_linger = 0;
     forever begin
       wait (request_pending == 1);
       port_access();
@@ -898,7 +944,7 @@ module mpt_tb;
     int waited;
     logic [31:0] expected;
     if (!request_aligned) begin
-      @(posedge clk_reg);
+      @(posedge reg_clock);
       #(DRIVE_DELAY);
     end
     reg_we = request_write;
@@ -910,10 +956,10 @@ module mpt_tb;
     request_data = 32'h0;
     waited = 0;
     while (!request_acked && !finished) begin
-      @(posedge clk_reg);
+      @(posedge reg_clock or posedge abandon_now);
       #(DRIVE_DELAY);
       waited++;
-      if (reg_abandon)
+      if (reg_abandon || abandon_now)
         break;
       if (reg_ack === 1'b1) begin
         request_acked = 1;
@@ -923,6 +969,14 @@ module mpt_tb;
         fail($sformatf("no reg_ack for the %s of %h", request_write ? "write" : "read", request_address[11:0]));
         break;
       end
+    end
+
+    // a slow processor keeps the request up after the acknowledge
+    for (int i = 0; i < request_linger && request_acked && !finished; i++) begin
+      @(posedge reg_clock);
+      #(DRIVE_DELAY);
+      if (reg_ack === 1'b1)
+        fail($sformatf("second reg_ack for one access to %h", request_address[11:0]));
     end
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -1015,9 +1069,9 @@ module mpt_tb;
   task automatic power_up(input bit rate_b);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
-    repeat (4) @(posedge clk_reg);
+    repeat (4) @(posedge reg_clock);
     reg_judging = 1;
-    repeat (4) @(posedge clk_reg);
+    repeat (4) @(posedge reg_clock);
     #(DRIVE_DELAY);
     rst_reg_n = 1'b1;
     model_reset_registers();
@@ -1027,7 +1081,7 @@ module mpt_tb;
     // RATE_SEL before the core starts, so that the switch starts on that clock
     if (rate_b)
       write_reg(ADDR_CTRL, 32'h2);
-    repeat (4) @(posedge clk_reg);
+    repeat (4) @(posedge reg_clock);
     on_b = rate_b;
     stop_cycle = cycle - STOP_MARGIN - 1;
     stopping = 1;
@@ -1066,12 +1120,17 @@ module mpt_tb;
     end
   endtask
 
+  task automatic write_configuration(input logic [31:0] guard, input logic [31:0] dwell, input logic [31:0] snr_min,
+                                     input logic [31:0] phase, input logic [31:0] scale);
+    write_reg(ADDR_GUARD, guard);
+    write_reg(ADDR_DWELL, dwell);
+    write_reg(ADDR_SNR_MIN, snr_min);
+    write_reg(ADDR_PHASE, phase);
+    write_reg(ADDR_SCALE, scale);
+  endtask
+
   task automatic configure();
-    write_reg(ADDR_GUARD, params[0]);
-    write_reg(ADDR_DWELL, params[1]);
-    write_reg(ADDR_SNR_MIN, params[2]);
-    write_reg(ADDR_PHASE, params[3]);
-    write_reg(ADDR_SCALE, params[4]);
+    write_configuration(params[0], params[1], params[2], params[3], params[4]);
     for (int address = ADDR_CTRL; address <= ADDR_SCALE; address++)
       check_reg(address);
   endtask
@@ -1108,6 +1167,7 @@ module mpt_tb;
     handover_target = target;
     handover_cycles = 0;
     handover_pending = 1;
+    closing_expected = err_valid === 1'b1;
     if (dwells_done < DWELL_LIMIT)
       handover_touched[dwells_done] = 1;
     write_reg(ADDR_CTRL, {30'h0, target, model_ctrl[0]});
@@ -1115,7 +1175,7 @@ module mpt_tb;
     handover_armed = 1;
     begin_cycle = cycle;
     while (err_valid === 1'b1 && cycle - begin_cycle < 2 * HANDOVER_MARGIN)
-      @(posedge clk_a or posedge clk_b);
+      @(posedge clk_a or posedge clk_b or posedge clk_scan);
     set_ready(ready_then);
     polls = 0;
     status = 32'h0;
@@ -1169,7 +1229,7 @@ module mpt_tb;
     begin_cycle = cycle;
     next_poll = cycle + every;
     while (expect_next < count && !finished) begin
-      @(posedge clk_a or posedge clk_b);
+      @(posedge clk_a or posedge clk_b or posedge clk_scan);
       if (cycle >= next_poll) begin
         check_last_word();
         next_poll = cycle + every;
@@ -1294,10 +1354,10 @@ module mpt_tb;
     fork
       check_reg(ADDR_COEF0 + 17);
       begin
-        @(posedge clk_reg);
+        @(posedge reg_clock);
         #3.0;
         core_reset_assert();
-        repeat (12) @(posedge clk_reg);
+        repeat (12) @(posedge reg_clock);
         #7.0;
         core_reset_release(SAMPLES_REPLAY);
       end
@@ -1314,7 +1374,7 @@ module mpt_tb;
     write_reg(ADDR_SNR_MIN, model_snr_min);
     write_reg('h0FF, 32'hFFFF_FFFF);
     check_reg('h0FF);
-    repeat (3) @(posedge clk_reg);
+    repeat (3) @(posedge reg_clock);
     #(DRIVE_DELAY);
     core_reset_release(SAMPLES_REPLAY);
     reg_access(0, ADDR_COEF1 + 33, 32'h0, 1, data, acked);
@@ -1340,15 +1400,15 @@ module mpt_tb;
             fail($sformatf("read before register reset %0d gave %h", trial, data));
         end
         begin
-          @(posedge clk_reg);
+          @(posedge reg_clock);
           #(DRIVE_DELAY);
-          repeat (trial < 4 ? 1 + trial : 6) @(posedge clk_reg);
+          repeat (trial < 4 ? 1 + trial : 6) @(posedge reg_clock);
           #3.0;
           reg_abandon = 1;
           reg_reset_assert();
           wait (request_pending == 0);
           reg_abandon = 0;
-          repeat (2 + trial % 2) @(posedge clk_reg);
+          repeat (2 + trial % 2) @(posedge reg_clock);
           #(DRIVE_DELAY);
           rst_reg_n = 1'b1;
           reg_access(0, ADDR_COEF1 + 77 + trial, 32'h0, 1, data, acked);
@@ -1379,15 +1439,15 @@ module mpt_tb;
             fail($sformatf("read in rate change %0d gave %h", trial, data));
         end
         begin
-          @(posedge clk_reg);
+          @(posedge reg_clock);
           #(DRIVE_DELAY);
-          repeat (1 + trial) @(posedge clk_reg);
+          repeat (1 + trial) @(posedge reg_clock);
           #3.0;
           reg_abandon = 1;
           reg_reset_assert();
           wait (request_pending == 0);
           reg_abandon = 0;
-          repeat (2) @(posedge clk_reg);
+          repeat (2) @(posedge reg_clock);
           #(DRIVE_DELAY);
           rst_reg_n = 1'b1;
           reg_access(0, ADDR_COEF1 + 90 + trial, 32'h0, 1, data, acked);
@@ -1404,10 +1464,10 @@ module mpt_tb;
     fork
       write_reg(ADDR_GUARD, 32'h9);
       begin
-        @(posedge clk_reg);
+        @(posedge reg_clock);
         #3.0;
         reg_reset_assert();
-        repeat (3) @(posedge clk_reg);
+        repeat (3) @(posedge reg_clock);
         #7.0;
         rst_reg_n = 1'b1;
       end
@@ -1522,6 +1582,9 @@ module mpt_tb;
     write_reg('hF00, 32'hFFFF_FFFF);
     for (int i = 0; i < 9; i++)
       check_reg(unmapped[i]);
+    slow_access(0, ADDR_GUARD, 32'h0, 2);
+    slow_access(1, ADDR_BIN + 7, bin_memory[7], 3);
+    slow_access(0, 'hF00, 32'h0, 1);
 
     configure();
     enable(SAMPLES_REPLAY);
@@ -1559,7 +1622,7 @@ module mpt_tb;
     sweep_coef = 0;
     sweep_bin = 0;
     while (!collide_stop && !finished) begin
-      @(posedge clk_reg);
+      @(posedge reg_clock);
       #(DRIVE_DELAY);
       estimate = latency_count > 0 ? last_latency : 336;
       since_end = dwells_done > 0 ? cycle - end_cycle[dwells_done - 1] : 1 << 20;
@@ -1636,13 +1699,109 @@ module mpt_tb;
     enable(SAMPLES_REPLAY);
   endtask
 
+  // The core holds a prior set, then the case's set is written and EN follows at once, so the
+  // first dwell shows whether EN waited for the configuration. The PHASE write starts a
+  // transfer to the core and the SCALE write just after it needs the next one. A third set is
+  // written one frame into the dwell that update.hex names, and is used from the next dwell on.
+  task automatic run_reconfigure();
+    read_case_file("tests/cases/reconfigure/prior.hex");
+    read_case_file("tests/cases/reconfigure/update.hex");
+    if (errors > 0)
+      finish_run();
+    $readmemh("tests/cases/reconfigure/prior.hex", prior);
+    $readmemh("tests/cases/reconfigure/update.hex", update);
+    write_configuration(prior[0], prior[1], prior[2], prior[3], prior[4]);
+    repeat (40) @(posedge reg_clock);
+    write_reg(ADDR_GUARD, params[0]);
+    write_reg(ADDR_DWELL, params[1]);
+    write_reg(ADDR_SNR_MIN, params[2]);
+    repeat (40) @(posedge reg_clock);
+
+    write_reg(ADDR_PHASE, params[3]);
+    write_reg(ADDR_SCALE, params[4]);
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+    for (int address = ADDR_CTRL; address <= ADDR_SCALE; address++)
+      check_reg(address);
+
+    wait_dwells(update[0], run_limit() * update[0]);
+    wait_cycles(N);
+    write_configuration(update[1], update[2], update[3], update[4], update[5]);
+    for (int address = ADDR_CTRL; address <= ADDR_SCALE; address++)
+      check_reg(address);
+  endtask
+
+  // Scan mode with scan_en low: clk_scan clocks both sides of the register port and the
+  // whole core, and both reset pins act directly.
+  task automatic run_scan();
+    logic [31:0] data;
+    bit acked;
+    slow_access(0, ADDR_PHASE, 32'h0, 3);
+    slow_access(1, ADDR_COEF1 + 9, coef_memory[N + 9], 2);
+    slow_access(0, ADDR_BIN + 200, 32'h0, 2);
+
+    // A short register reset at each step of a coefficient write, with a bin write on the
+    // first edge after it. Whether the cut write lands is open, but it must not land anywhere
+    // else, and the bin write goes to the bin table alone. The pulse fits between two edges,
+    // which only scan allows because the reset pin then bypasses its synchronizer.
+    for (int step = 2; step < 14; step++) begin
+      reg_reset_time = WATCHDOG_NS;
+      fork
+        begin
+          reg_access(1, ADDR_COEF0 + 100 + step, 32'h5A5A_0000 + step, 0, data, acked);
+          if (acked && last_ack_time > reg_reset_time)
+            fail($sformatf("an access cut by scan register reset %0d was acknowledged", step));
+          else if (!acked)
+            coef_known[100 + step] = 0;
+        end
+        begin
+          @(posedge reg_clock);
+          #(DRIVE_DELAY);
+          repeat (step) @(posedge reg_clock);
+          #3.0;
+          abandon_now = 1;
+          reg_reset_assert();
+          wait (request_pending == 0);
+          abandon_now = 0;
+          #5.0;
+          rst_reg_n = 1'b1;
+          #1.0;
+          reg_access(1, ADDR_BIN + 40 + step, 32'h0001_0000 * step + 32'h3, 1, data, acked);
+          if (!acked)
+            fail($sformatf("no reg_ack for the bin write after scan register reset %0d", step));
+        end
+      join
+    end
+    for (int step = 2; step < 14; step++) begin
+      check_reg(ADDR_COEF0 + 40 + step);
+      check_reg(ADDR_BIN + 40 + step);
+    end
+
+    // configuration is back at its reset values, memories are kept
+    for (int address = ADDR_CTRL; address <= ADDR_SCALE; address++)
+      check_reg(address);
+    check_memories(4);
+    load_memories();
+    configure();
+
+    // core reset from its pin
+    core_reset_assert();
+    repeat (3) @(posedge reg_clock);
+    #(DRIVE_DELAY);
+    core_reset_release(SAMPLES_IDLE);
+    check_core_reset_values();
+
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+  endtask
+
   // main
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case_name = test_name == "resets" || test_name == "disable" ? "restart" : test_name == "bins" ? "cleared" : test_name;
-    @(posedge clk_reg);
+    @(posedge reg_clock);
     load_case(case_name);
     power_up(case_rate_b);
     prepare_case();
@@ -1656,6 +1815,8 @@ module mpt_tb;
       "saturate": run_saturate();
       "collide": run_collide();
       "disable": run_disable();
+      "reconfigure": run_reconfigure();
+      "scan": run_scan();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

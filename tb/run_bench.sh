@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/bench
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-tests=${*:-workload resets rate backpressure gaps bins saturate collide disable}
+tests=${*:-workload resets rate backpressure gaps bins saturate collide disable reconfigure scan}
 period=8.333
 mkdir -p "$work"
 
