@@ -37,3 +37,42 @@ to_ns = "activity_end_ns"
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the memory's typical Liberty asks 0.04 ns of slew on its address and mask pins, which no cell of the kit drives; they are held to the SDC's max transition"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.u_side_a.token", "u_clock_switch.u_side_b.token", "u_sequencer.permit", "u_regs.u_host.rate_sel"]
+reason = "the clock switch's handover levels, each taken by a two-flop synchronizer on the falling edge of the side that reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.access_ack", "u_regs.u_core.config_ack", "u_regs.u_core.config_valid", "u_regs.u_core.core_reset_req", "u_regs.u_core.reg_reset_ack", "u_regs.u_host.access_req", "u_regs.u_host.config_req", "u_regs.u_host.core_enable", "u_regs.u_host.core_reset_ack", "u_regs.u_host.reg_reset_req"]
+reason = "four-phase handshake and reset levels between the register side and the core, and EN, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_host.access_addr", "u_regs.u_host.access_we", "u_regs.u_host.access_wdata"]
+to = ["u_regs.u_core.bus_addr", "u_regs.u_core.bus_we", "u_regs.u_core.bus_wdata"]
+reason = "a core access is held on the register side from before its request rises until the acknowledge has fallen, and the core copies it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_host.config_guard", "u_regs.u_host.config_dwell", "u_regs.u_host.config_snr_min", "u_regs.u_host.config_phase_cos", "u_regs.u_host.config_phase_sin", "u_regs.u_host.config_scale"]
+to = ["u_regs.u_core.cfg_guard", "u_regs.u_core.cfg_dwell", "u_regs.u_core.cfg_snr_min", "u_regs.u_core.cfg_phase_cos", "u_regs.u_core.cfg_phase_sin", "u_regs.u_core.cfg_scale"]
+reason = "the configuration copy is held on the register side for the whole transfer, and the core loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.access_rdata"]
+to = ["u_regs.u_host.reg_rdata"]
+reason = "read data is held by the core while its acknowledge is high, and the register side takes it only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "an outside pin; it reaches the clock switch's reset synchronizers on clk_a and clk_b"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+reason = "an outside pin; it reaches the register side's reset synchronizer"
