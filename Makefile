@@ -4,6 +4,7 @@ THREADS = 8
 TOP = mpt_top
 BUILD = build/$(TOP)
 LOGS = $(BUILD)/logs
+FINAL = $(BUILD)/final
 
 include tools/tools.mk
 
@@ -33,6 +34,10 @@ floorplan: $(STAGE_DIR)/floorplan.odb
 pdn: $(STAGE_DIR)/pdn.odb
 scan: $(STAGE_DIR)/scan.odb
 place: $(STAGE_DIR)/place.odb
+cts: $(STAGE_DIR)/cts.odb
+route: $(STAGE_DIR)/route.odb
+eco: $(STAGE_DIR)/eco.odb
+gds: $(FINAL)/$(TOP).gds $(FINAL)/layout.png
 
 # A stage reruns only when the content of its inputs or its command changes. Each stamp holds
 # a hash of both and is rewritten only when that hash changes, so the new file dates of a
@@ -83,6 +88,47 @@ $(eval $(call layout_stage,pdn,$(STAGE_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan,$(STAGE_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,$(STAGE_DIR)/scan.odb flow/stitch.tcl $(TIMING_INPUTS)))
 
+# From the clock tree on, stages time both corners and take the layout tool's own settings.
+LATE_INPUTS = flow/corners.tcl flow/fill.tcl flow/memory_delays.tcl $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
+$(eval $(call layout_stage,cts,$(STAGE_DIR)/place.odb $(LATE_INPUTS)))
+$(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
+$(eval $(call layout_stage,eco,$(STAGE_DIR)/route.odb $(LATE_INPUTS)))
+
+# GDS: the final DEF streamed with the cells' and the memory's layouts merged in, by the
+# stock flow's own merge script, then pin shapes copied from datatype 16 to drawing (20),
+# so that wires from the level above reach them. The technology file names its LEFs
+# relative to the DEF's folder, or the vias are lost.
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+GDS_COMMAND = $(STREAM_RUN) $(FLOW_HOME)/util/def2stream.py flow/gds_pins.py
+$(BUILD)/stamps/gds: $(STAGE_DIR)/eco.odb flow/gds_pins.py $(CELL_GDS) $(SRAM_GDS) FORCE
+	$(call stamp,$(GDS_COMMAND))
+
+$(FINAL)/$(TOP).gds: $(BUILD)/stamps/gds
+	@mkdir -p $(FINAL) $(LOGS)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sky130hd.lyt \
+	  --output $(FINAL)/$(TOP).lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --reference-dir $(STAGE_DIR)
+	$(STREAM_RUN) -rd design_name=$(TOP) -rd in_def=$(STAGE_DIR)/eco.def -rd in_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd seal_file="" -rd out_file=$(FINAL)/$(TOP)_merged.gds -rd tech_file=$(FINAL)/$(TOP).lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
+	$(STREAM_RUN) -rd in_gds=$(FINAL)/$(TOP)_merged.gds -rd out_gds=$@ -r flow/gds_pins.py >> $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; false; }
+	@grep -h "ERROR\|pin shapes" $(LOGS)/gds.log || true
+
+# Picture of the routed layout
+$(FINAL)/layout.png: $(BUILD)/stamps/gds flow/picture.tcl
+	@mkdir -p $(FINAL)
+	PICTURE_DEF=$(STAGE_DIR)/eco.def PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; false; }
+
+# Clock tree targets: insertion and skew of clk_core in both rates, and the read margin of
+# every memory, on the DEF of CLOCK_STAGE
+CLOCK_STAGE = eco
+.PHONY: cts route eco gds check-clocks
+check-clocks: $(STAGE_DIR)/$(CLOCK_STAGE).odb
+	@LAYOUT=$(STAGE_DIR)/$(CLOCK_STAGE).def $(OPENROAD_RUN) scripts/check_clock_tree.tcl > $(LOGS)/check_clocks.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^license" $(LOGS)/check_clocks.log; exit $$status
+
 # Floorplan targets on the placed design
 check: $(STAGE_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(STAGE_DIR)/place.def --lef $(CELL_LEF) $(SRAM_LEF) --flow flow --chains
@@ -105,7 +151,7 @@ test-switch:
 	tb/run_clock_switch.sh sim 1
 
 test-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 test: test-model test-units test-switch test-bench
 
@@ -114,5 +160,30 @@ early: $(STAGE_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/place.def --out build/signoff/early
 
 # Everything that continuous integration runs
-ci: test place check early
+ci: test place check early eco gds equivalence
 
+# Checks on the netlists: equivalence with the RTL, scan shift, outputs after reset from X,
+# and the clock switch's own test on its gates. They take the netlist of CHECK_STAGE and
+# run on at most four threads, beside layout runs.
+CHECK_STAGE = eco
+CHECK_NETLIST = $(BUILD)/netlists/$(CHECK_STAGE).v
+CHECK_THREADS = 4
+.PHONY: equivalence scan-sim xcheck switch-netlist
+
+$(BUILD)/netlists/%.v: private THREADS = $(CHECK_THREADS)
+$(BUILD)/netlists/%.v: private LOG = $(LOGS)/netlist_$*.log
+$(BUILD)/netlists/%.v: $(STAGE_DIR)/%.odb flow/netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) flow/netlist.tcl > /dev/null 2>&1 || { tail -20 $(LOG); false; }
+
+equivalence: $(NETLIST) $(CHECK_NETLIST)
+	THREADS=$(CHECK_THREADS) RTL="$(RTL)" tools/equivalence.sh $(BUILD)/equivalence synth=$(NETLIST) $(CHECK_STAGE)=$(CHECK_NETLIST)
+
+scan-sim: $(CHECK_NETLIST)
+	tb/run_netlist.sh scan_shift $(CHECK_NETLIST)
+
+xcheck: $(CHECK_NETLIST)
+	tb/run_netlist.sh xcheck $(CHECK_NETLIST)
+
+switch-netlist: $(CHECK_NETLIST)
+	tb/run_netlist.sh clock_switch $(CHECK_NETLIST)

@@ -68,8 +68,9 @@ puts [format "die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, utilization %.
 
 # Keep-out for the sample-clock PLL: northwest corner, 20% of the die width by 25% of its
 # height, closed to cells and to wires on every layer, the power grid included.
-set keepout_x1 [expr { 0.20 * $die_width }]
-set keepout_y0 [expr { 0.75 * $die_height }]
+# Its edges sit on the 5 nm manufacturing grid, or the met5 straps that end at it do not.
+set keepout_x1 [expr { 0.005 * ceil(0.20 * $die_width / 0.005) }]
+set keepout_y0 [expr { 0.005 * floor(0.75 * $die_height / 0.005) }]
 set keepout [list 0 [expr { round($keepout_y0 * $dbu) }] [expr { round($keepout_x1 * $dbu) }] [expr { round($die_height * $dbu) }]]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -107,8 +108,9 @@ set placement {
 
 # Logic between the columns, in shares of the free width: capture and the clock switch to
 # the west, the filter bank, the two transforms and cross-spectrum, the accumulate adders,
-# and the weighting and error stream to the east.
-set shares { 150 230 550 130 183 }
+# and the weighting and error stream to the east. The accumulate adders get about 200 um,
+# since the buses of six memories meet there and 120 um overflowed in global routing.
+set shares { 150 230 460 220 183 }
 set macro_width [um [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [um [[[lindex $macros 0] getMaster] getHeight]]
 set free_width [expr { $core_width - 4 * $macro_width }]
@@ -126,10 +128,11 @@ foreach share [lrange $shares 0 3] {
 # where their north pins route cleanly, so they are stacked on a pitch of whole steps. At
 # least 80 um lie between them for the data buses on their north and south edges, up to
 # 160 um where the column has room. The core edge is on the row grid and can't also meet
-# that rule, so the south member stands at least 16 um above it, on rows long enough for
-# taps. Column 1 stays below the keep-out.
+# that rule, so the south member stands at least 40 um above it, on rows long enough for
+# taps. With 16 um the routes along the south edge under the columns overflowed. Column 1
+# stays below the keep-out.
 set step 6.9
-set bottom_y [expr { $core_y0 + 16.0 }]
+set bottom_y [expr { $core_y0 + 40.0 }]
 set bottom_y [expr { $step * ceil(($bottom_y + $macro_height - 0.8) / $step) + 0.8 - $macro_height }]
 set least_pitch [expr { $step * ceil(($macro_height + 80.0) / $step) }]
 set most_pitch [expr { $step * ceil(($macro_height + 160.0) / $step) }]
@@ -200,7 +203,27 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   place_pin -pin_name "scan_out\[$chain\]" -layer met2 -location [list [expr { $x + 1.0 }] 0] -force_to_die_boundary
 }
 
-set_io_pin_constraint -pin_names [port_names { clk_a clk_b clk_reg clk_scan smp_* dif_sel* }] \
+# Clock pins face the column 1 channel nearest the middle of the die, so that the tree
+# starts level with the spine that runs east through the channels.
+set gaps {}
+set column_tops {}
+foreach inst $macros {
+  if { abs([um [[$inst getBBox] xMin]] - [lindex $column_x 0]) < 1.0 } {
+    lappend column_tops [list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]]
+  }
+}
+set column_tops [lsort -real -index 0 $column_tops]
+foreach lower [lrange $column_tops 0 end-1] upper [lrange $column_tops 1 end] {
+  lappend gaps [expr { ([lindex $lower 1] + [lindex $upper 0]) / 2 }]
+}
+set middle [expr { $die_height / 2 }]
+set clock_y [lindex [lsort -real -index 1 [lmap gap $gaps { list $gap [expr { abs($gap - $middle) }] }]] 0 0]
+set pin_pitch 5.44
+foreach name { clk_reg clk_scan clk_a clk_b } offset { -1.5 -0.5 0.5 1.5 } {
+  place_pin -pin_name $name -layer met3 -location [list 0 [expr { $clock_y + $offset * $pin_pitch }]] -force_to_die_boundary
+}
+
+set_io_pin_constraint -pin_names [port_names { smp_* dif_sel* }] \
   -region [format "left:%.2f-%.2f" $core_y0 [expr { $keepout_y0 - $pin_margin }]]
 set_io_pin_constraint -pin_names [port_names { err_* }] -region right:*
 set_io_pin_constraint -pin_names [port_names { reg_* rst_* scan_mode scan_en }] -region bottom:*
@@ -209,6 +232,75 @@ foreach column $column_x {
   lappend excluded -exclude [format "bottom:%.2f-%.2f" [expr { $column - $pin_margin }] [expr { $column + $macro_width + $pin_margin }]]
 }
 place_pins -hor_layers met3 -ver_layers met2 {*}$excluded
+
+# The switch ORs its two gated clocks. An OR's falling edge is twice as slow as its rising
+# one at the slow corner, and the memories launch their read data on the falling edge, so
+# the OR is rebuilt as a NAND of the inverted gated clocks, which passes both edges alike.
+set or_gate [[[[[$block findInst u_core_clock_mux.u_cell] findITerm A0] getNet] getFirstOutput] getInst]
+set nand [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_4] u_clock_switch_nand]
+foreach pin { A B } {
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4] u_clock_switch_invert_$pin]
+  set inverted [odb::dbNet_create $block u_clock_switch_inverted_$pin]
+  [$inverter findITerm A] connect [[$or_gate findITerm $pin] getNet]
+  [$inverter findITerm Y] connect $inverted
+  [$nand findITerm $pin] connect $inverted
+}
+[$nand findITerm Y] connect [[$or_gate findITerm X] getNet]
+odb::dbInst_destroy $or_gate
+
+# Clock root beside the clock pins: both sides of the clock switch, its NAND and the two scan
+# muxes. Placement would pull them to the logic that drives their selects, a millimetre and
+# more from the pins. They are fixed and kept from resizing.
+proc free_place { width x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr { round($x * $dbu) }]
+  set y [expr { round($y * $dbu) }]
+  set width [expr { round($width * $dbu) }]
+  set rows [lmap row [$block getRows] { list $row [expr { abs([[$row getBBox] yMin] - $y) }] }]
+  foreach entry [lrange [lsort -integer -index 1 $rows] 0 20] {
+    set row [lindex $entry 0]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if { [$inst isPlaced] && [$bbox yMin] < [$box yMax] && [$bbox yMax] > [$box yMin] } {
+        lappend taken [list [$bbox xMin] [$bbox xMax]]
+      }
+    }
+    set start [expr { [$box xMin] + $site * int(ceil(double(max($x, [$box xMin]) - [$box xMin]) / $site)) }]
+    foreach span [lsort -integer -index 0 $taken] {
+      if { [lindex $span 1] <= $start || [lindex $span 0] >= $start + $width } { continue }
+      set start [expr { [$box xMin] + $site * int(ceil(double([lindex $span 1] - [$box xMin]) / $site)) }]
+    }
+    if { $start + $width <= [$box xMax] } { return [list $start [$box yMin] [$row getOrient]] }
+  }
+  error "no room for a clock root cell near $x $y"
+}
+set root_cells { u_clock_switch.u_gate_a.u_cell u_clock_switch.u_gate_b.u_cell u_clock_switch_invert_A
+  u_clock_switch_invert_B u_clock_switch_nand u_core_clock_mux.u_cell u_reg_clock_mux.u_cell }
+set root_x [expr { $core_x0 + 20.0 }]
+foreach name $root_cells {
+  set inst [$block findInst $name]
+  set spot [free_place [um [[$inst getMaster] getWidth]] $root_x $clock_y]
+  $inst setOrient [lindex $spot 2]
+  $inst setLocation [lindex $spot 0] [lindex $spot 1]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# The switch's flops follow its gates into a region west of column 1, so that the short
+# trees of clk_a and clk_b stay beside the pins.
+set region [odb::dbRegion_create $block clock_switch]
+odb::dbBox_create $region [expr { round($core_x0 * $dbu) }] [expr { round(($clock_y - 40.0) * $dbu) }] \
+  [expr { round(([lindex $column_x 0] - 10.0) * $dbu) }] [expr { round(($clock_y + 40.0) * $dbu) }]
+foreach inst [$block getInsts] {
+  if { [string match u_clock_switch.* [$inst getName]] && ![$inst isFixed] } {
+    $region addInst $inst
+  }
+}
+puts [format "clock pins and root at y %.1f um" $clock_y]
 
 file mkdir $::env(STAGE_DIR)
 write_db $::env(STAGE_DIR)/floorplan.odb

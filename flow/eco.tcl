@@ -1,0 +1,125 @@
+# ECO on the routed database: the last setup, hold and slew violations
+read_db $::env(STAGE_DIR)/route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/common.sdc
+read_sdc constraints/rate_a.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+if { [info exists ::env(LAYOUT_SETTINGS)] } { source $::env(LAYOUT_SETTINGS) }
+set block [ord::get_db_block]
+set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+proc corner_slack { corner delay } {
+  set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]
+  set total 0.0
+  foreach end $ends { set total [expr { $total + [$end slack] * 1e9 }] }
+  set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+  return [format "%s %s: worst %.3f ns, total %.3f ns, %d ends failing" $corner $delay \
+    [expr { [$worst slack] * 1e9 }] $total [llength $ends]]
+}
+
+# Timing on the routed wires
+read_spef -corner slow $::env(STAGE_DIR)/route.spef
+read_spef -corner fast $::env(STAGE_DIR)/route.spef
+puts "timing before the ECO"
+foreach corner { slow fast } {
+  puts [corner_slack $corner max]
+  puts [corner_slack $corner min]
+}
+
+# Decaps and fill make room for the cells that the repair adds or enlarges.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+foreach inst [$block getInsts] {
+  if { [string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]] } { odb::dbInst_destroy $inst }
+}
+
+# Memory delays on the extracted wires, with 0.03 ns in hand. The tails' new cells count as
+# changed below, and their short nets have no parasitics until they are routed.
+global_route -start_incremental
+source flow/memory_delays.tcl
+set heads {}
+foreach inst [$block getInsts] {
+  if { [regexp {_clk[01]_delay$} [$inst getName]] } {
+    lappend heads $inst
+    dict set rung [$inst getName] [tail_rung $inst]
+  }
+}
+set tail_cells {}
+for { set round 0 } { $round < 2 } { incr round } {
+  set tail_cells [concat $tail_cells [lengthen_tails $heads 0.03]]
+}
+puts "ECO: [llength $tail_cells] cells in longer memory tails"
+
+# Repair. The cells that stand as they were are locked, so that legalization moves only new
+# and resized ones.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    && [lsearch -exact $tail_cells $inst] < 0 } {
+    if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } { $inst setPlacementStatus PLACED }
+}
+puts "ECO: [llength $changed] cells new or resized"
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "ECO: [dict size $touched] nets routed again"
+if { [dict size $touched] > 0 } {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
+}
+
+# Decaps and fill again
+source flow/fill.tcl
+
+# Final timing and checks
+extract_parasitics -ext_model_file $rules
+write_spef $::env(STAGE_DIR)/eco.spef
+read_spef -corner slow $::env(STAGE_DIR)/eco.spef
+read_spef -corner fast $::env(STAGE_DIR)/eco.spef
+puts "timing after the ECO"
+foreach corner { slow fast } {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+    -fields { slew cap fanout } -digits 3 > $::env(STAGE_DIR)/eco_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 \
+    > $::env(STAGE_DIR)/eco_hold_$corner.rpt
+  puts [corner_slack $corner max]
+  puts [corner_slack $corner min]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/eco_drv.rpt
+check_antennas -report_file $::env(STAGE_DIR)/eco_antenna.rpt
+detailed_route -check_only -output_drc $::env(STAGE_DIR)/eco_drc_final.rpt
+report_design_area
+
+write_db $::env(STAGE_DIR)/eco.odb
+write_def $::env(STAGE_DIR)/eco.def

@@ -1,0 +1,126 @@
+# Memory delays. A memory whose clock does not trail its latest read register by that
+# register's hold time, 5% of the latency and the hold uncertainty, with some time in hand,
+# at either corner, gets a longer tail of cells behind the small buffer at its clock pin.
+# Delay cells add four times as much at the slow corner as at the fast one, and inverters
+# under twice as much, so the tails are inverters. Each entry is a tail and what it adds
+# (ns) at the slow and the fast corner.
+set tails {
+  {} 0.0 0.0
+  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.25 0.12
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.30 0.17
+  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.50 0.24
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.60 0.33
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.90 0.50
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 1.20 0.66
+}
+
+# The tail behind a head: the old one goes, the new one drives the memory's clock pin. Nets
+# take other names than cells, since a SPEF reader reads NAME:N as a pin of the cell NAME.
+# Returns the new cells.
+proc set_tail { head masters } {
+  set block [ord::get_db_block]
+  set net [[$head findITerm X] getNet]
+  set old {}
+  while { true } {
+    set next ""
+    foreach term [$net getITerms] {
+      if { [$term isInputSignal] && [string match "[$head getName]_tail*" [[$term getInst] getName]] } { set next [$term getInst] }
+      if { [[[$term getInst] getMaster] isBlock] } { set memory $term }
+    }
+    if { $next eq "" } { break }
+    lappend old $next
+    set net [[$next findITerm Y] getNet]
+  }
+  $memory disconnect
+  foreach inst $old {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set box [$head getBBox]
+  set parent [[$head findITerm X] getNet]
+  set index 0
+  set cells {}
+  foreach master $masters {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$head getName]_tail[incr index]"]
+    set net [odb::dbNet_create $block "[$head getName]_tail${index}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $parent
+    [$inst findITerm Y] connect $net
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    lappend cells $inst
+    set parent $net
+  }
+  $memory connect $parent
+  return $cells
+}
+
+# The rung of each head's tail, found from the cells behind it
+proc tail_rung { head } {
+  set masters {}
+  set net [[$head findITerm X] getNet]
+  while { true } {
+    set next ""
+    foreach term [$net getITerms] {
+      if { [$term isInputSignal] && [string match "[$head getName]_tail*" [[$term getInst] getName]] } { set next [$term getInst] }
+    }
+    if { $next eq "" } { break }
+    lappend masters [[$next getMaster] getName]
+    set net [[$next findITerm Y] getNet]
+  }
+  set index 0
+  foreach { tail slow fast } $::tails {
+    if { [list {*}$tail] eq [list {*}$masters] } { return $index }
+    incr index
+  }
+  return 0
+}
+
+# One round over the heads, with guard ns in hand; returns the new cells of longer tails.
+# The time each memory falls short is taken at each corner and met by the shortest tail
+# that adds as much at both, where setup allows.
+proc lengthen_tails { heads guard } {
+  set cells {}
+  foreach head $heads {
+    set name [$head getName]
+    regexp {^(.*)_clk([01])_delay$} $name -> macro port
+    set short { slow 0.0 fast 0.0 }
+    foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
+      set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter is_register_clock]
+      if { [llength $clock_pin] != 1 } { continue }
+      foreach { corner arrival } { slow arrival_max_rise fast arrival_min_rise } {
+        set clock_time [get_property [get_pins $macro/clk$port] $arrival]
+        set path_end [lindex [find_timing_paths -to $end -path_delay min -corner $corner] 0]
+        set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
+        set needed [expr { [get_property $clock_pin $arrival] + $hold + 0.05 * $clock_time + 0.05 + $guard }]
+        dict set short $corner [expr { max([dict get $short $corner], $needed - $clock_time) }]
+      }
+    }
+    if { [dict get $short slow] <= 0.0 && [dict get $short fast] <= 0.0 } { continue }
+    set index [dict get $::rung $name]
+    set slow [expr { [lindex $::tails [expr { 3 * $index + 1 }]] + [dict get $short slow] }]
+    set fast [expr { [lindex $::tails [expr { 3 * $index + 2 }]] + [dict get $short fast] }]
+    while { $index < [llength $::tails] / 3 - 1 && ([lindex $::tails [expr { 3 * $index + 1 }]] < $slow
+      || [lindex $::tails [expr { 3 * $index + 2 }]] < $fast) } {
+      incr index
+    }
+
+    # The read data leaves on the falling edge and meets its register half a cycle later, so
+    # a tail grows only as far as the setup slack of those paths at the slow corner pays for.
+    set current [dict get $::rung $name]
+    set read [lindex [find_timing_paths -through [get_pins $macro/dout$port*] -path_delay max \
+      -corner slow -sort_by_slack] 0]
+    set room [expr { $read eq "" ? 1.0 : [$read slack] * 1e9 - 0.02 }]
+    while { $index > $current && [lindex $::tails [expr { 3 * $index + 1 }]]
+      - [lindex $::tails [expr { 3 * $current + 1 }]] > $room } {
+      incr index -1
+    }
+    if { $index == $current } { continue }
+    set cells [concat $cells [set_tail $head [lindex $::tails [expr { 3 * $index }]]]]
+    dict set ::rung $name $index
+  }
+  return $cells
+}
