@@ -21,10 +21,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
-# Resets assert asynchronously and are released through synchronizers. We bound the pin to
-# its registers to one clk_a period so that assertion reaches every register in one cycle.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_core_n rst_reg_n}]
-# Release is synchronized, so the pins have no hold requirement.
+# Release is synchronized, so the reset pins have no hold requirement.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # The clock switch passes its handover levels between clk_a and clk_b through two-flop

@@ -48,3 +48,14 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_clocks {clk_a clk_b}] -to [g
 # Synchronized crossings have no hold requirement between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks {clk_a clk_b}]
 set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks clk_reg]
+
+# Resets assert asynchronously and are released through synchronizers. We bound each pin to
+# its synchronizers to one clk_a period so that assertion reaches them in one cycle.
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_core_n rst_reg_n}]
+
+# The running side of the clock switch takes the core's permit through its own falling-edge
+# synchronizer, which must be there for the other rate. Here permit comes from the same
+# clock, so the timer checks half a cycle, but a late sample only moves the handover by one
+# edge, which the switch's own test shows at every phase. We give it the whole cycle.
+set_max_delay 10.0 -from [get_cells u_sequencer.permit*] -to [get_cells u_clock_switch.u_side_b.u_sync.first*]
+

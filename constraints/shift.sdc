@@ -27,3 +27,8 @@ set_max_delay -ignore_clock_latency 50.0 -from [get_clocks {clk_a clk_b}] -to [g
 # Synchronized crossings have no hold requirement between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {clk_a clk_b}]
 set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks clk_scan]
+
+# In shift the reset pins drive every scanned flop directly, and the tester holds them for
+# many clk_scan cycles. We bound them to two fifths of its period.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_reg_n}]
+

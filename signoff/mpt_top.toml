@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/mpt_top/synth/mpt_top.v"
-def = "build/mpt_top/layout/place.def"
+def = "build/mpt_top/layout/eco.def"
 gds = "build/mpt_top/final/mpt_top.gds"
 
 [[mode]]
@@ -21,6 +21,7 @@ sdc = ["constraints/common.sdc", "constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/mpt_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -68,9 +69,19 @@ to = ["u_regs.u_host.reg_rdata"]
 reason = "read data is held by the core while its acknowledge is high, and the register side takes it only on its synchronized acknowledge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n"]
-reason = "an outside pin; it reaches the clock switch's reset synchronizers on clk_a and clk_b"
+reason = "an outside pin; each side of the clock switch stops its clock on its own falling edge and releases its local reset only two edges after its enable is seen low, so the synchronizer's input holds its own output, which the reset scheme does not take; the switch's own test covers resets at random phases"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_switch.u_side_a.u_reset_sync.q"]
+reason = "the switch asserts the core reset once both sides are stopped; the core reset synchronizer releases it on clk_core, and the crossing is seen from side A while clk_core runs on clk_b"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable"]
+reason = "which side runs, read by the sequencer through a two-flop synchronizer on clk_core"
 
 [[crossing]]
 scheme = "reset"
