@@ -187,3 +187,12 @@ xcheck: $(CHECK_NETLIST)
 
 switch-netlist: $(CHECK_NETLIST)
 	tb/run_netlist.sh clock_switch $(CHECK_NETLIST)
+
+# The whole sign-off, outside CI: every stage to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) scan-sim xcheck switch-netlist || status=1; \
+	exit $$status

@@ -56,9 +56,9 @@ First review
      - high
      - The switch locks its target from the start of a handover until the incoming side
        runs.
-     - ``tb/clock_switch_tb.sv`` on the RTL (reversals swept across a handover, every pulse
-       checked against the shorter half period). Its netlist run is open until the first
-       routed netlist.
+     - ``tb/clock_switch_tb.sv`` (reversals swept across a handover, every pulse checked
+       against the shorter half period), on the RTL (``make test-switch``) and on the
+       switch's gates from the last layout stage (``make switch-netlist``).
    * - R6
      - With words waiting, clk_core stopped during a handover while the partner kept its
        clock, so a raised ``err_ready`` could take one word on several edges.
@@ -99,7 +99,8 @@ First review
      - high
      - A designed root path and spine within 3.6 ns, clock gates at branch points, and an
        own script measuring insertion and skew in both rates.
-     - Open: the tree and the script come with the first clock tree.
+     - ``scripts/check_clock_tree.tcl`` (``make check-clocks``) on every routed database.
+       Still missed in route-1: 4.33 ns and 0.73 ns at ss, listed in signoff/pending.
    * - R12
      - The cells limit of 180,000 is twice the estimate, so a much larger synthesis would
        pass it and need about 7.9 mm2.
@@ -129,7 +130,8 @@ Second review
      - Each read register's clock must arrive no later than its macro's, by the register's
        hold time plus OCV and uncertainty. The tree is built that way and checked by
        script at both corners.
-     - Open: the tree and the check come with the first clock tree.
+     - ``scripts/check_clock_tree.tcl`` at ss and ff. In route-1 every memory met its margin
+       at ss, and u_acc_im1 missed by 0.011 ns at ff, listed in signoff/pending.
    * - S2
      - Words left in the stream at a disable, or a finished dwell still in the pipeline,
        came out after the next enable and swapped the axes from there on.

@@ -9,4 +9,18 @@ Each run's record is the file named in its first column.
 Run             Commit   Stage reached WNS      TNS      Hold WNS  Overflow  DRC       Area (mm2)
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 place-1.rst     f4bc01d  placement     -0.094   -0.094   +0.154    not run   not run   6.367
+route-1.rst     af51748  sign-off      -0.315   -4.919   -3.078    not kept  12 (deck) 6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
+
+In route-1 the slack figures are the sign-off command's, after the constraint fixes that
+its record describes: setup in rate_a at ss, and the worst hold, which is in shift at ss.
+The router's own check found no violation; the 12 markers are the KLayout deck's.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit af51748. Its synthesis at ss gives 78,259 cells with
+778,407 um2 of standard cells, and with the memories' 2,669,976 um2 at 55% utilization
+and 1.5:1 this gives the die of 3087.1 x 2066.3 um (6.379 mm2). Later RTL changes need a
+reason from a report, a review or a failing test.
+
