@@ -109,7 +109,11 @@ def chain_lengths(netlist, directions):
                 inverted = not inverted
                 net = cell.pins["A"]
             elif re.match(r"^sky130_fd_sc_hd__and2_\d+$", cell.kind) and count == 0:
-                if cell.pins.get("B") != "scan_mode":
+                # the gate's scan_mode input may come through port buffers
+                gate = cell.pins.get("B")
+                while gate in drivers and drivers[gate][0].is_buffer():
+                    gate = drivers[gate][0].pins["A"]
+                if gate != "scan_mode":
                     problem = f"{cell.plain_name()} does not gate scan_out[{index}] with scan_mode"
                     break
                 net = cell.pins["A"]
