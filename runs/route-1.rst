@@ -102,6 +102,16 @@ Against the plan's budget, the root path (pin, switch gate, switch logic and sca
 1.09 ns of its 1.2 ns and the spine, branches and leaves about 2.7 ns of their 2.4 ns. The
 targets of 4.0 ns and 0.6 ns are missed at ss by 0.33 ns and 0.13 ns.
 
+Own netlist checks
+------------------
+
+On the routed netlist of this database, the scan shift simulation moved all 16 chains
+(15 of 1,121 to 1,127 flops and one of 256) once its chain trace was taught to follow the
+port buffer on scan_mode, and the four-state check found no unknown output after reset.
+The clock switch's own test could not run on it: the script that cuts the switch's gates
+out of the flat netlist looks for the core reset's driver by name, and repair renamed it
+("core_rst_n (_027003_) does not come from the switch"). It passed on the placed netlist.
+
 Left open
 ---------
 
