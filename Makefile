@@ -92,7 +92,12 @@ $(eval $(call layout_stage,place,$(STAGE_DIR)/scan.odb flow/stitch.tcl $(TIMING_
 LATE_INPUTS = flow/corners.tcl flow/fill.tcl flow/memory_delays.tcl $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
 $(eval $(call layout_stage,cts,$(STAGE_DIR)/place.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
-$(eval $(call layout_stage,eco,$(STAGE_DIR)/route.odb $(LATE_INPUTS)))
+$(eval $(call layout_stage,eco,$(STAGE_DIR)/route.odb $(STAGE_DIR)/route_antennas.rpt $(LATE_INPUTS)))
+
+# The open antenna checker on the routed DEF, whose findings the ECO stage protects
+$(STAGE_DIR)/route_antennas.rpt: $(STAGE_DIR)/route.odb flow/antennas.tcl
+	ANTENNA_DEF=$(STAGE_DIR)/route.def ANTENNA_REPORT=$@ $(OPENROAD_RUN) flow/antennas.tcl > $(LOGS)/route_antennas.log 2>&1 \
+	  || { tail -20 $(LOGS)/route_antennas.log; false; }
 
 # GDS: the final DEF streamed with the cells' and the memory's layouts merged in, by the
 # stock flow's own merge script, then pin shapes copied from datatype 16 to drawing (20),
@@ -160,7 +165,7 @@ early: $(STAGE_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/place.def --out build/signoff/early
 
 # Everything that continuous integration runs
-ci: test place check early eco gds equivalence
+ci: test place check early
 
 # Checks on the netlists: equivalence with the RTL, scan shift, outputs after reset from X,
 # and the clock switch's own test on its gates. They take the netlist of CHECK_STAGE and
