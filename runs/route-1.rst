@@ -119,3 +119,14 @@ Every miss above stands in signoff/pending with its figure. The next work is hol
 shift, port buffers on the case-analysed scan inputs, the clock tree's first-level slew and
 the spine, tie-cell padding, a keep-out without cut-layer shapes in the GDS, and a sign-off
 run with ``--record``.
+
+Second run on the tuned stages
+------------------------------
+
+A second full sign-off ran on the database that the committed stages gave at 05:50 on the
+day (route-2), with the committed constraints and signoff/pending. Setup in rate_a at ss
+came to -0.093 ns, hold in shift to -3.23 ns, power to 458 mW and the IR drop to 0.077%.
+Crossings, capacitance and the rest of the passing checks passed. One net broke the
+antenna rule (into u_channelizer.u_tap1's din0[30] on met4, ratio 2066.5 against 400),
+which route-1 had not shown, and it is listed. The verdict was SIGNOFF FAIL on antenna and
+electrical's port buffers and slew, with slack, clocks, DRC and record open.
