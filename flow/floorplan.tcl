@@ -73,8 +73,10 @@ set keepout_x1 [expr { 0.005 * ceil(0.20 * $die_width / 0.005) }]
 set keepout_y0 [expr { 0.005 * floor(0.75 * $die_height / 0.005) }]
 set keepout [list 0 [expr { round($keepout_y0 * $dbu) }] [expr { round($keepout_x1 * $dbu) }] [expr { round($die_height * $dbu) }]]
 odb::dbBlockage_create $block {*}$keepout
+# Obstructions go on the routing layers only. The kit's stream map writes an obstruction on
+# mcon as mcon itself, which the GDS then carries as one large contact.
 foreach layer [[ord::get_db_tech] getLayers] {
-  if { [$layer getType] in { ROUTING CUT } } {
+  if { [$layer getType] eq "ROUTING" } {
     odb::dbObstruction_create $block $layer {*}$keepout
   }
 }
