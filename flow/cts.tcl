@@ -19,14 +19,16 @@ proc is_buffer { inst } {
   return [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]
 }
 
-# Port buffers: every port gets a buffer of its own beside its pin. A clock pin may meet one
-# kind of cell alone, so the sample clocks go straight to the switch's gates, with a buffer
-# for the switch's flops beside them, and the scan and register clocks to their muxes.
-set clock_ports { clk_a clk_b clk_reg clk_scan }
+# Port buffers: every port gets a buffer of its own beside its pin, kept from removal by
+# later repairs, which drop those of ports held by case analysis. The sample clocks go
+# straight to the switch's gates, with a buffer for the switch's flops beside them, and the
+# other clock pins get clock buffers.
+set clock_ports { clk_reg clk_scan }
+set port_buffers {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
-  if { [$port getName] in $clock_ports } { continue }
+  if { [$port getName] in { clk_a clk_b } } { continue }
   set name [$port getName]
   set box [$port getBBox]
   set x [expr { min(max([$box xMin], [$core xMin] + 2 * $dbu), [$core xMax] - 12 * $dbu) / double($dbu) }]
@@ -38,9 +40,11 @@ foreach port [$block getBTerms] {
     set driver [$net getFirstOutput]
     if { $driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1 } { continue }
   }
-  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell sky130_fd_sc_hd__buf_4 \
-    -location [list $x $y] -buffer_name port_buffer -net_name port_net
+  set cell [expr { $name in $clock_ports ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__buf_4" }]
+  lappend port_buffers [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $cell \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
 }
+set_dont_touch $port_buffers
 
 # The clock switch's own flops get a buffer of their own on each clock pin, and so do those
 # behind its inverters, so that every clock net of the switch is buffered and the switch's
@@ -53,13 +57,13 @@ foreach side { a b } {
     if { ![$term isInputSignal] || [$term getInst] eq $gate } { continue }
     lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
   }
-  set buffer [insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+  set buffer [insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
     -buffer_name switch_clock_$side -net_name switch_clock_${side}_net]
   set branch [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
   foreach term [$branch getITerms] {
     set inst [$term getInst]
     if { ![regexp {__(clk)?inv_} [[$inst getMaster] getName]] } { continue }
-    insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/Y]] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+    insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/Y]] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
       -buffer_name switch_clock_${side}_inverted -net_name switch_clock_${side}_inverted_net
   }
 }
@@ -185,8 +189,8 @@ proc centre { group } {
     [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu }]]
 }
 
-# Free registers of clk_core are grouped as the gates' registers are, behind a leaf buffer
-# about as slow as a gate copy.
+# Free registers of clk_core are grouped as the gates' registers are, behind leaf buffers.
+# The balance below lines them up with the gate copies.
 set free {}
 set memory_pins {}
 foreach term [$root_net getITerms] {
@@ -220,12 +224,15 @@ foreach term $memory_pins {
 
 # H-tree from the middle of the die. The tree builder's own tree of clk_core, behind the gate
 # copies too, came to 5.3 to 5.8 ns at the slow corner with 9 to 13 cells between the mux and
-# a register, so clk_core gets a tree of five. Each node splits its box into quadrants and
+# a register, so clk_core gets a tree of six. Each node splits its box into quadrants and
 # drives each quadrant that holds sinks from cells of its own at the node's centre, so that
 # every way from the centre to a sink has the same length and the same number of cells. At
 # the last level, leaf drivers stand among compact groups of at most twelve sinks. The spine
 # and the second level are inverters, which drive long wires faster, and the other levels
-# strong buffers. A cell drives at most eight cells of the level below, and four leaf drivers.
+# strong buffers. A cell drives at most eight cells of the level below, and four leaf
+# drivers. Buffers in place of the two inverter levels kept the first level's edges within
+# 0.75 ns, but clocked every sink 0.4 ns later and missed the output budget of rate A by up
+# to 0.9 ns, so the inverters stay and that slew stands as a listed miss.
 set tree_depth 2
 set tree_masters { sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_16 }
 set tree_fans { 8 4 }
@@ -378,6 +385,20 @@ puts "clock tree cells: [expr { [llength [$block getInsts]] - $cells_before }] a
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+
+# Hold in shift. The scan inputs reach the first flop of each chain with no delay after the
+# tester's clock at its pin, and the tree puts 3 ns behind that pin, so these paths get
+# delay of their own. The functional mode's case analysis on the scan ports is lifted for
+# this and set again after.
+unset_case_analysis [get_ports { clk_scan scan_in* }]
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.1
+unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
+read_sdc constraints/common.sdc
+read_sdc constraints/rate_a.sdc
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
