@@ -59,10 +59,37 @@ for { set round 0 } { $round < 2 } { incr round } {
 }
 puts "ECO: [llength $tail_cells] cells in longer memory tails"
 
-# Repair. The cells that stand as they were are locked, so that legalization moves only new
-# and resized ones.
+# Antenna diodes for the nets that the open checker finds on the routed DEF. Each gets a diode
+# beside the pin that it names, and is routed again.
+set diodes {}
+set net NULL
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set report [open $::env(STAGE_DIR)/route_antennas.rpt]
+foreach line [split [read $report] "\n"] {
+  if { [regexp {^Net: (\S+)} $line -> net_name] } { set net [$block findNet $net_name] }
+  if { [regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name] && $net ne "NULL" } {
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm $pin_name] getBBox]
+    set y [$box yMin]
+    if { [[$inst getMaster] isBlock] } {
+      set edge [$inst getBBox]
+      set y [expr { $y - [$edge yMin] < [$edge yMax] - $y ? [$edge yMin] - 4 * [$block getDbUnitsPerMicron] : [$edge yMax] + [$block getDbUnitsPerMicron] }]
+    }
+    set diode [odb::dbInst_create $block $diode_master "[$net getName]_antenna[llength $diodes]"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation [$box xMin] $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    set net NULL
+  }
+}
+close $report
+puts "ECO: [llength $diodes] antenna diodes"
+
+# Repair, with setup 0.1 ns in hand as in the routing stage. The cells that stand as they
+# were are locked, so that legalization moves only new and resized ones.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 set changed {}
 foreach inst [$block getInsts] {

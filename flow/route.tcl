@@ -37,10 +37,11 @@ foreach corner { slow fast } {
   puts [corner_slack $corner min]
 }
 
-# Repair on the global routes
+# Repair on the global routes. Setup keeps 0.1 ns in hand, since sign-off extracts with the
+# kit's own rules and read up to 0.1 ns more on the output paths than this flow's extraction.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/route_congestion_repaired.rpt
