@@ -1,6 +1,7 @@
 # Sembabule-MPT tracker, mpt_top on sky130hd
 
-THREADS = 8
+# Layout results repeat exactly only at one thread count, so it is fixed here.
+THREADS = 6
 TOP = mpt_top
 BUILD = build/$(TOP)
 LOGS = $(BUILD)/logs
@@ -164,8 +165,21 @@ test: test-model test-units test-switch test-bench
 early: $(STAGE_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/place.def --out build/signoff/early
 
-# Everything that continuous integration runs
-ci: test place check early
+# The routed database against the gate of continuous integration, in every mode: misses
+# that signoff/pending does not list fail it.
+ROUTE_MODES = rate_a rate_b shift
+.PHONY: check-route
+check-route: LOG = $(LOGS)/check_route.log
+check-route: $(STAGE_DIR)/eco.odb scripts/check_route.tcl signoff/pending $(TIMING_INPUTS)
+	@status=0; for mode in $(ROUTE_MODES); do \
+	  CHECK_MODE=$$mode $(LAYOUT_RUN) scripts/check_route.tcl > $(LOGS)/check_route_$$mode.out 2>&1 || status=1; \
+	  grep -h "^pass \|^listed \|^FAIL \|misses not listed\|ERROR" $(LOGS)/check_route_$$mode.out || status=1; \
+	done; exit $$status
+
+# Everything that continuous integration runs: the tests, the flow through detailed routing
+# and its ECO, the floorplan and routing gates, the early sign-off on the placed design, and
+# equivalence of the routed netlist with the RTL
+ci: test eco check check-route early equivalence
 
 # Checks on the netlists: equivalence with the RTL, scan shift, outputs after reset from X,
 # and the clock switch's own test on its gates. They take the netlist of CHECK_STAGE and
