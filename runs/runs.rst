@@ -11,6 +11,7 @@ Run             Commit   Stage reached WNS      TNS      Hold WNS  Overflow  DRC
 place-1.rst     f4bc01d  placement     -0.094   -0.094   +0.154    not run   not run   6.367
 route-1.rst     af51748  sign-off      -0.315   -4.919   -3.078    not kept  12 (deck) 6.379
 route-1.rst     af51748  sign-off      -0.093   not kept -3.234    not kept  12 (deck) 6.379
+route-3.rst     09e09e3  sign-off      -0.187   not kept -0.118    none      23 (deck) 6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
