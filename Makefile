@@ -178,15 +178,8 @@ check-route: $(STAGE_DIR)/eco.odb scripts/check_route.tcl signoff/pending $(TIMI
 
 # Everything that continuous integration runs: the tests, the flow through detailed routing
 # and its ECO, the floorplan and routing gates, the early sign-off on the placed design, and
-# equivalence of the routed netlist with the RTL
-ci: test eco check check-route early ci-equivalence
-
-# The routed netlist's equivalence in CI. An undecided or failed proof fails CI unless
-# signoff/pending lists it under equivalence, and is printed either way.
-.PHONY: ci-equivalence
-ci-equivalence:
-	@$(MAKE) --no-print-directory equivalence || { grep -q "^equivalence " signoff/pending \
-	  && echo "listed  equivalence: undecided or failed, listed in signoff/pending"; }
+# equivalence of the synthesized and the routed netlist with the RTL
+ci: test eco check check-route early equivalence
 
 # Checks on the netlists: equivalence with the RTL, scan shift, outputs after reset from X,
 # and the clock switch's own test on its gates. They take the netlist of CHECK_STAGE and
