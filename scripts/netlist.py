@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(s?e?df|dl[xr]|s?dlclkp)|^sky130_sram_")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+MUX = re.compile(r"^sky130_fd_sc_hd__mux2i?_\d+$")
 SWITCH_PREFIX = "u_clock_switch."
 
 
@@ -206,11 +207,31 @@ def extract_switch(netlist, directions):
         "running_a": driver_named("u_side_a.enable"),
         "running_b": driver_named("u_side_b.enable"),
     }
-    reset_pins = [ahead_of(cell.pins["RESET_B"]) for cell in netlist.cells
+    # The core reset reaches u_core_reset's first flop through the scan bypass, a mux on
+    # scan_mode that routing's repair may turn into an inverting one.
+    def reset_source(net):
+        inverted = False
+        while net in drivers and id(drivers[net][0]) not in members:
+            cell = drivers[net][0]
+            if cell.is_buffer():
+                net = cell.pins["A"]
+            elif INVERTER.match(cell.kind):
+                inverted = not inverted
+                net = cell.pins["A"]
+            elif MUX.match(cell.kind) and reset_source(cell.pins["S"])[0] == "scan_mode":
+                select_inverted = reset_source(cell.pins["S"])[1]
+                inverted ^= cell.kind.startswith("sky130_fd_sc_hd__mux2i")
+                net = cell.pins["A1" if select_inverted else "A0"]
+            else:
+                break
+        return net, inverted
+
+    reset_pins = [reset_source(cell.pins["RESET_B"]) for cell in netlist.cells
                   if cell.plain_name().startswith("u_core_reset.first") and "RESET_B" in cell.pins]
     if len(set(reset_pins)) != 1:
         sys.exit("can't find the reset of u_core_reset")
-    outputs["core_rst_n"] = reset_pins[0]
+    outputs["core_rst_n"], reset_inverted = reset_pins[0]
+    inverted_outputs = {"core_rst_n"} if reset_inverted else set()
     for name, net in outputs.items():
         if not inside(net):
             sys.exit(f"{name} ({net}) does not come from the switch")
@@ -233,10 +254,10 @@ def extract_switch(netlist, directions):
         if net is None:
             sys.exit(f"the switch does not read {name}")
 
-    return members.values(), port_inputs, outputs
+    return members.values(), port_inputs, outputs, inverted_outputs
 
 
-def write_switch(cells, port_inputs, outputs, path):
+def write_switch(cells, port_inputs, outputs, inverted_outputs, path):
     nets = set()
     for cell in cells:
         nets.update(net for net in cell.pins.values() if net and not re.match(r"^\d+'[bh]", net))
@@ -257,7 +278,7 @@ def write_switch(cells, port_inputs, outputs, path):
         if net != name:
             lines.append(f"  assign {escaped(net)} = {name};")
     for name, net in outputs.items():
-        lines.append(f"  assign {name} = {escaped(net)};")
+        lines.append(f"  assign {name} = {'~' if name in inverted_outputs else ''}{escaped(net)};")
     for cell in sorted(cells, key=lambda cell: cell.name):
         if cell.kind == "assign":
             lines.append(f"  assign {escaped(cell.pins['X'])} = {escaped(cell.pins['A'])};")
@@ -322,8 +343,8 @@ def main():
             print(problem, file=sys.stderr)
         return 1 if problems else 0
 
-    cells, port_inputs, outputs = extract_switch(netlist, directions)
-    write_switch(cells, port_inputs, outputs, args.output)
+    cells, port_inputs, outputs, inverted_outputs = extract_switch(netlist, directions)
+    write_switch(cells, port_inputs, outputs, inverted_outputs, args.output)
     print(f"{len(cells)} cells, inputs {port_inputs}, outputs {outputs}")
     return 0
 
