@@ -8,10 +8,9 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 if { [info exists ::env(LAYOUT_SETTINGS)] } { source $::env(LAYOUT_SETTINGS) }
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 proc corner_slack { corner delay } {
   set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
@@ -24,8 +23,9 @@ proc corner_slack { corner delay } {
 }
 
 # Timing on the routed wires
-read_spef -corner slow $::env(STAGE_DIR)/route.spef
-read_spef -corner fast $::env(STAGE_DIR)/route.spef
+foreach corner { slow fast } {
+  read_spef -corner $corner $::env(STAGE_DIR)/route_$corner.spef
+}
 puts "timing before the ECO"
 foreach corner { slow fast } {
   puts [corner_slack $corner max]
@@ -86,11 +86,68 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "ECO: [llength $diodes] antenna diodes"
 
-# Repair, with setup 0.1 ns in hand as in the routing stage. The cells that stand as they
-# were are locked, so that legalization moves only new and resized ones.
+# Repair, with setup 0.1 ns in hand as in the routing stage, and the scan ports' trees freed
+# of their case analysis as in the clock tree stage. The cells that stand as they were are
+# locked, so that legalization moves only new and resized ones.
+unset_case_analysis [get_ports { scan_en scan_mode }]
 repair_design
+set_case_analysis 0 [get_ports { scan_en scan_mode }]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
+
+# Hold in shift at the sample and ready inputs. Shift times every input from 0 ns after
+# clk_scan at its pin, 0.5 ns less than the functional modes, and the repairs above see
+# rate_a alone, so they can leave such a path short at the fast corner. A port that is short
+# gets one delay cell behind the first cell on its pin, kept from later repairs, where its
+# setup slack in rate_a at the slow corner leaves room for it. Hold repair in shift
+# itself put 2 to 4 ns of delay cells on the ready input's fan-out and cost rate_a 1.5 ns of
+# setup at the slow corner.
+set port_delays { sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44 sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
+set setup_slack {}
+foreach port [get_ports { smp_* err_ready }] {
+  set path [lindex [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack] 0]
+  dict set setup_slack [get_name $port] [expr { $path eq "" ? 1.0 : [$path slack] * 1e9 }]
+}
+unset_case_analysis [get_ports { clk_scan scan_in* }]
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set delayed {}
+foreach port [get_ports { smp_* err_ready }] {
+  set path [lindex [find_timing_paths -from $port -path_delay min -corner fast -sort_by_slack] 0]
+  if { $path eq "" } { continue }
+  set short [expr { 0.05 - [$path slack] * 1e9 }]
+  if { $short <= 0.0 } { continue }
+  set master ""
+  set room [expr { [dict get $setup_slack [get_name $port]] - 0.1 }]
+  foreach { candidate delay slow } $port_delays {
+    if { $master eq "" && $delay >= $short && $slow <= $room } { set master $candidate }
+  }
+  foreach { candidate delay slow } $port_delays {
+    if { $master eq "" && $slow <= $room } { set largest $candidate }
+  }
+  if { $master eq "" && [info exists largest] } { set master $largest }
+  unset -nocomplain largest
+  if { $master eq "" } {
+    puts [format "ECO: %s short by %.3f ns in shift, no room in rate_a" [get_name $port] $short]
+    continue
+  }
+  set output [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $output -filter "direction == input"]
+  if { [llength $loads] == 1 } {
+    set output [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+  }
+  set sinks [get_pins -of_objects $output -filter "direction == input"]
+  lappend delayed [insert_buffer -load_pins $sinks -buffer_cell $master -buffer_name [get_name $port]_shift_delay \
+    -net_name [get_name $port]_shift_delay_net]
+  puts [format "ECO: %s short by %.3f ns in shift, %s added" [get_name $port] $short $master]
+}
+if { [llength $delayed] > 0 } { set_dont_touch $delayed }
+unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
+read_sdc constraints/common.sdc
+read_sdc constraints/rate_a.sdc
+set_propagated_clock [all_clocks]
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -130,10 +187,8 @@ if { [dict size $touched] > 0 } {
 source flow/fill.tcl
 
 # Final timing and checks
-extract_parasitics -ext_model_file $rules
-write_spef $::env(STAGE_DIR)/eco.spef
-read_spef -corner slow $::env(STAGE_DIR)/eco.spef
-read_spef -corner fast $::env(STAGE_DIR)/eco.spef
+source flow/extract.tcl
+extract_corners $::env(STAGE_DIR)/eco
 puts "timing after the ECO"
 foreach corner { slow fast } {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if { [info exists ::env(LAYOUT_SETTINGS)] } { source $::env(LAYOUT_SETTINGS) }
 set block [ord::get_db_block]
@@ -37,8 +37,7 @@ foreach corner { slow fast } {
   puts [corner_slack $corner min]
 }
 
-# Repair on the global routes. Setup keeps 0.1 ns in hand, since sign-off extracts with the
-# kit's own rules and read up to 0.1 ns more on the output paths than this flow's extraction.
+# Repair on the global routes, with setup 0.1 ns in hand against the routed wires
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1
@@ -55,6 +54,10 @@ foreach corner { slow fast } {
 
 # Antennas. The memory's run-time LEF gives its inputs a gate area, so nets into it count too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# The repair puts its diodes and loads beside the pins without the tie cells' padding (five
+# loads abutted a tie cell), so they are legalized again.
+detailed_placement
 check_placement
 
 # Decaps and fill go in before detailed routing, so that the router sees them. Decaps added
@@ -65,10 +68,8 @@ detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
 
 # Timing on the extracted wires
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/route.spef
-read_spef -corner slow $::env(STAGE_DIR)/route.spef
-read_spef -corner fast $::env(STAGE_DIR)/route.spef
+source flow/extract.tcl
+extract_corners $::env(STAGE_DIR)/route
 puts "timing on the routed wires"
 foreach corner { slow fast } {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \

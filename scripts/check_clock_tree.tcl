@@ -49,8 +49,9 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Wires as the stage extracted them where it left a SPEF beside the layout, else as placed
-set spef "[file rootname $::env(LAYOUT)].spef"
+# Wires as the stage extracted them for this corner where it left a SPEF beside the layout,
+# else as placed
+set spef [file rootname $::env(LAYOUT)]_[expr { [string match ss_* $corner] ? "slow" : "fast" }].spef
 if { [file exists $spef] } {
   read_spef $spef
 } else {

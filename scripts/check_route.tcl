@@ -39,8 +39,8 @@ foreach sdc [list constraints/common.sdc constraints/$mode.sdc] {
   }
 }
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(STAGE_DIR)/eco.spef
-read_spef -corner fast $::env(STAGE_DIR)/eco.spef
+read_spef -corner slow $::env(STAGE_DIR)/eco_slow.spef
+read_spef -corner fast $::env(STAGE_DIR)/eco_fast.spef
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
