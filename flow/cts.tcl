@@ -6,7 +6,7 @@ read_sdc constraints/rate_a.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if { [info exists ::env(LAYOUT_SETTINGS)] } { source $::env(LAYOUT_SETTINGS) }
 
@@ -15,16 +15,26 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set cells_before [llength [$block getInsts]]
 
+# and2_0 breaks npc.2 beside o21ai, buffers and decaps (every marker of the first sign-offs),
+# so the repairs from here on leave it out and the placed ones take and2_1, of the same size.
+set and2 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" } { $inst swapMaster $and2 }
+}
+
 proc is_buffer { inst } {
   return [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]
 }
 
 # Port buffers: every port gets a buffer of its own beside its pin, kept from removal by
-# later repairs, which drop those of ports held by case analysis. The sample clocks go
+# later repairs, which drop those of ports held by case analysis. A buffer that placement's
+# repair already put there becomes the port buffer, since a later repair moved rst_reg_n's
+# reset flop onto the port net beside such a buffer. The sample clocks go
 # straight to the switch's gates, with a buffer for the switch's flops beside them, and the
 # other clock pins get clock buffers.
 set clock_ports { clk_reg clk_scan }
 set port_buffers {}
+set kept_buffers {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
@@ -35,16 +45,22 @@ foreach port [$block getBTerms] {
   set y [expr { min(max([$box yMin], [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu) / double($dbu) }]
   if { [$port getIoType] eq "INPUT" } {
     set loads [$net getITerms]
-    if { [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] } { continue }
+    set existing [expr { [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] ? [[lindex $loads 0] getInst] : "" }]
   } else {
     set driver [$net getFirstOutput]
-    if { $driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1 } { continue }
+    set existing [expr { $driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1 ? [$driver getInst] : "" }]
   }
   set cell [expr { $name in $clock_ports ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__buf_4" }]
+  if { $existing ne "" } {
+    $existing swapMaster [[ord::get_db] findMaster $cell]
+    lappend kept_buffers [$existing getName]
+    continue
+  }
   lappend port_buffers [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $cell \
     -location [list $x $y] -buffer_name port_buffer -net_name port_net]
 }
 set_dont_touch $port_buffers
+set_dont_touch [get_cells $kept_buffers]
 
 # The clock switch's own flops get a buffer of their own on each clock pin, and so do those
 # behind its inverters, so that every clock net of the switch is buffered and the switch's
@@ -85,12 +101,31 @@ foreach port [get_ports -filter "direction == output" dif_sel*] {
   }
 }
 
+# The registers behind the stream's outputs take the strongest size of their kind, since
+# their clock-to-output time counts against the output budget of rate A.
+foreach port [get_ports -filter "direction == output" { err_data* err_valid }] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  while { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if { [[$driver getMaster] isSequential] } {
+      set strongest [[ord::get_db] findMaster [regsub {_[0-9]+$} $master _4]]
+      if { $strongest ne "NULL" && $strongest ne [$driver getMaster] } { $driver swapMaster $strongest }
+      break
+    }
+    if { ![regexp {__(clk)?(buf|inv)_} $master] } { break }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Clock gates at the leaves. A unit's gate drives up to 6,000 registers spread over a
 # millimetre, and a tree behind it misses the insertion budget. Each gate is copied so that
 # every copy drives one compact group of its registers, and the tree reaches the copies in
 # place of leaf buffers.
-set group_size 12
-set group_span [expr { 60 * $dbu }]
+# Groups of ten within 50 um keep the clock pins' slew at typical within 150 ps. Twelve
+# within 60 um gave up to 159 ps at the stream's registers.
+set group_size 10
+set group_span [expr { 50 * $dbu }]
 proc split_group { sinks size span } {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
@@ -147,12 +182,13 @@ global_connect
 puts "clock gates: [llength $gates] copied to [expr { [llength $gates] + $copies }]"
 detailed_placement
 
-# Scan enable tree. The functional modes hold scan_en by case analysis, and repair leaves the
-# nets of such a port unbuffered, so the case is lifted while the tree is built.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and scan mode trees. The functional modes hold both by case analysis, and
+# repair leaves the nets of such a port unbuffered, so the case is lifted while the trees are
+# built. Left so, scan_mode reached the clock muxes with 1.01 ns edges at sign-off.
+unset_case_analysis [get_ports { scan_en scan_mode }]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports { scan_en scan_mode }]
 
 # A cell of the tree, placed at x y (microns), driving the pins of a group, its input on parent.
 # Its net takes another name than the cell, since a SPEF reader reads NAME:N as a pin of the
@@ -229,13 +265,15 @@ foreach term $memory_pins {
 # every way from the centre to a sink has the same length and the same number of cells. At
 # the last level, leaf drivers stand among compact groups of at most twelve sinks. The spine
 # and the second level are inverters, which drive long wires faster, and the other levels
-# strong buffers. A cell drives at most eight cells of the level below, and four leaf
-# drivers. Buffers in place of the two inverter levels kept the first level's edges within
+# strong buffers. A cell at the middle drives at most four cells at the middle of its
+# quadrant, and a cell there at most four leaf drivers. With eight, the long wires from the
+# middle gave the second level 0.99 ns edges at sign-off, and their slow rising edge cost the
+# memories' read paths 0.26 ns. Buffers in place of the two inverter levels kept the first level's edges within
 # 0.75 ns, but clocked every sink 0.4 ns later and missed the output budget of rate A by up
 # to 0.9 ns, so the inverters stay and that slew stands as a listed miss.
 set tree_depth 2
 set tree_masters { sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_16 }
-set tree_fans { 8 4 }
+set tree_fans { 4 4 }
 set leaf_drivers {}
 proc h_tree { sinks x0 y0 x1 y1 depth name } {
   set cx [expr { ($x0 + $x1) / 2 }]
@@ -253,7 +291,17 @@ proc h_tree { sinks x0 y0 x1 y1 depth name } {
     if { [llength $members] == 0 } { continue }
     set part 0
     if { $depth == $::tree_depth } {
-      foreach group [split_group $members 12 [expr { 150 * $dbu }]] {
+      set plain {}
+      set heads {}
+      foreach member $members {
+        if { [regexp {_clk[01]_delay$} [[[lindex $member 0] getInst] getName]] } {
+          lappend heads [list $member]
+        } else {
+          lappend plain $member
+        }
+      }
+      set groups [expr { [llength $plain] > 0 ? [split_group $plain 12 [expr { 150 * $dbu }]] : {} }]
+      foreach group [concat $groups $heads] {
         set input [tree_cell $master ${name}_${quadrant}_[incr part] $group $::root_net {*}[centre $group]]
         lappend ::leaf_drivers [[lindex $input 0] getInst]
         lappend inputs $input
@@ -269,24 +317,56 @@ proc h_tree { sinks x0 y0 x1 y1 depth name } {
   return $inputs
 }
 
+# Each memory's head takes its place in the tree by the registers that take its read data,
+# so that the memory and those registers share the tree down to the last level. By the
+# memory's own pin, a head came under another quadrant's branch, and the 5% of variation on
+# the branches that the two did not share cost the read paths up to 0.37 ns at the slow
+# corner. A head gets a leaf driver of its own among those registers, since its long wire on
+# a shared leaf net clocked every register there 0.45 ns later.
+set read_centres {}
+foreach head $memory_heads {
+  regexp {^(.*)_clk([01])_delay$} [$head getName] -> macro port
+  set xs {}
+  set ys {}
+  foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $end]]] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] == 0 } { continue }
+  dict set read_centres [$head getName] [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+    [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
+}
+puts "memory heads placed in the tree by their read registers: [dict size $read_centres]"
+
 set sinks [lmap term [$root_net getITerms] {
   if { [$term isOutputSignal] } { continue }
-  set box [[$term getInst] getBBox]
-  list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set name [[$term getInst] getName]
+  if { [dict exists $read_centres $name] } {
+    list $term {*}[dict get $read_centres $name]
+  } else {
+    set box [[$term getInst] getBBox]
+    list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
 }]
 set top [h_tree $sinks [$core xMin] [$core yMin] [$core xMax] [$core yMax] 0 clk_core_tree]
 
-# Spine from the scan mux to the middle of the die
+# Spine from the scan mux to the middle of the die, in two halves, each for half of the
+# cells there. One inverter for all of them gave 0.9 ns edges.
 set mux [[$block findInst u_core_clock_mux.u_cell] getBBox]
-tree_cell sky130_fd_sc_hd__clkinv_16 clk_core_spine $top $root_net \
-  [expr { [$mux xMax] / double($dbu) + 2 }] [expr { [$mux yMin] / double($dbu) }]
+set index 0
+foreach group [split_group $top [expr { ([llength $top] + 1) / 2 }] [expr { 100000 * $dbu }]] {
+  tree_cell sky130_fd_sc_hd__clkinv_16 clk_core_spine[incr index] $group $root_net \
+    [expr { [$mux xMax] / double($dbu) + 2 }] [expr { [$mux yMin] / double($dbu) + 3 * $index }]
+}
 global_connect
 detailed_placement
 puts "clk_core tree: [llength $sinks] sinks under [llength $leaf_drivers] leaf drivers"
 
 # Balance at the slow corner. Sparse parts of the die are reached sooner, so each leaf
 # driver whose registers are clocked well ahead of the latest gets a delay cell in front,
-# the slowest that does not overtake the latest.
+# the slowest that does not overtake the latest. The memories' heads are left out, since
+# their own tails clock them later.
 set_propagated_clock [all_clocks]
 set delays { sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 }
@@ -294,7 +374,7 @@ proc register_arrival { driver } {
   set latest ""
   foreach term [[[$driver findITerm X] getNet] getITerms] {
     set inst [$term getInst]
-    if { ![$term isInputSignal] } { continue }
+    if { ![$term isInputSignal] || [regexp {_clk[01]_delay$} [$inst getName]] } { continue }
     foreach output [$inst getITerms] {
       if { [$output isOutputSignal] } {
         set time [get_property [get_pins "[$inst getName]/[[$output getMTerm] getName]"] arrival_max_rise]
@@ -332,7 +412,7 @@ set last_cells {}
 foreach driver $leaf_drivers {
   foreach term [[[$driver findITerm X] getNet] getITerms] {
     set inst [$term getInst]
-    if { [$term isInputSignal] } { lappend last_cells $inst }
+    if { [$term isInputSignal] && ![regexp {_clk[01]_delay$} [$inst getName]] } { lappend last_cells $inst }
   }
 }
 set times {}
@@ -389,11 +469,15 @@ repair_timing -hold -hold_margin 0.1
 # Hold in shift. The scan inputs reach the first flop of each chain with no delay after the
 # tester's clock at its pin, and the tree puts 3 ns behind that pin, so these paths get
 # delay of their own. The functional mode's case analysis on the scan ports is lifted for
-# this and set again after.
+# this and set again after. The ready input is left to the ECO stage, which delays it at its
+# pin, since repair here padded its fan-out endpoint by endpoint and cost rate_a 0.4 ns of
+# setup there.
 unset_case_analysis [get_ports { clk_scan scan_in* }]
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_ports err_ready]
 repair_timing -hold -hold_margin 0.1
+unset_path_exceptions -hold -from [get_ports err_ready]
 unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
 read_sdc constraints/common.sdc
 read_sdc constraints/rate_a.sdc
