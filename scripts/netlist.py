@@ -110,11 +110,14 @@ def chain_lengths(netlist, directions):
                 inverted = not inverted
                 net = cell.pins["A"]
             elif re.match(r"^sky130_fd_sc_hd__and2_\d+$", cell.kind) and count == 0:
-                # the gate's scan_mode input may come through port buffers
+                # the gate's scan_mode input may come through port buffers and a tree of
+                # buffers and inverter pairs
                 gate = cell.pins.get("B")
-                while gate in drivers and drivers[gate][0].is_buffer():
+                gate_inverted = False
+                while gate in drivers and (drivers[gate][0].is_buffer() or INVERTER.match(drivers[gate][0].kind)):
+                    gate_inverted ^= bool(INVERTER.match(drivers[gate][0].kind))
                     gate = drivers[gate][0].pins["A"]
-                if gate != "scan_mode":
+                if gate != "scan_mode" or gate_inverted:
                     problem = f"{cell.plain_name()} does not gate scan_out[{index}] with scan_mode"
                     break
                 net = cell.pins["A"]
