@@ -12,11 +12,14 @@ place-1.rst     f4bc01d  placement     -0.094   -0.094   +0.154    not run   not
 route-1.rst     af51748  sign-off      -0.315   -4.919   -3.078    not kept  12 (deck) 6.379
 route-1.rst     af51748  sign-off      -0.093   not kept -3.234    not kept  12 (deck) 6.379
 route-3.rst     09e09e3  sign-off      -0.187   not kept -0.118    none      23 (deck) 6.379
+route-4.rst     79ad7a6  sign-off      -0.245   -2.349   +0.099    none      10 (deck) 6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
 its record describes: setup in rate_a at ss, and the worst hold, which is in shift at ss.
 The router's own check found no violation; the 12 markers are the KLayout deck's.
+In route-4 WNS and TNS are the sign-off command's on the output budget of rate A, its one
+setup miss, and hold is its worst hold slack over all modes and corners.
 
 RTL freeze
 ----------
