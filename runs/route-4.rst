@@ -115,8 +115,10 @@ DRC ct.1_b                      none             10 markers
 power (estimate)                459 mW           484 mW
 =============================== ================ ================
 
-The ct.1_b markers lie in pairs inside five sdfstp flops of the register block, away from
-the cells' edges. Their cause was not found in this session, and they are listed. The
+The ct.1_b markers lie in pairs inside five sdfstp flops of the register block. Read from
+the checked GDS, each is a contact of the router's, at the top level, that overlaps the
+cell's own contact 0.125 um off, so that the merged shape is 0.295 um long against 0.17.
+Rerouting those pins in an ECO stage has not been tried, and the markers are listed. The
 output budget is now the one timing miss. The east output registers are clocked about
 3.9 ns after the clk_a pin at ss, and the tree gained no insertion here, since the stream's
 registers stand on its latest branch.
