@@ -300,8 +300,23 @@ utilization of 55%, with the macros counted,
    width     = sqrt(6.67 * 1.5) = 3.163 mm,  height = 6.67 / 3.163 = 2.109 mm
 
 and with a 10 um margin on each side for the pins the die is about 3183 x 2129 um
-(6.78 mm2, within the 7 mm2 outline). The flow computes the outline from the measured
-synthesized area, and the figures of each run are in runs/.
+(6.78 mm2, within the 7 mm2 outline).
+
+At RTL freeze the synthesis measured 778,407 um2 of standard cells and 2,669,976 um2 of
+memories. The outline is derived from those figures once and is then fixed, so a later
+netlist change cannot move it.
+
+::
+
+   core area = (778,407 + 2,669,976) / 0.55 = 6,269,787 um2
+   width     = sqrt(6,269,787 * 1.5) = 3066.7 um  ->  6667 sites of 0.46 um = 3066.82 um
+   height    = 6,269,787 / 3066.82   = 2044.4 um  ->  752 rows of 2.72 um   = 2045.44 um
+   die       = (3066.82 + 2 * 10.12) x (2045.44 + 10.00 + 10.88) = 3087.06 x 2066.32 um
+
+The die is 6.379 mm2 with an aspect ratio of 1.494. The margins of 10.12 um at the sides,
+10.88 um at the south and 10.00 um at the north keep the core on the site and row grid
+and leave room for the pins. The floorplan script takes the site and row counts as fixed
+figures.
 
 Keep-out
 ~~~~~~~~

@@ -29,28 +29,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.0f um2, %d memories %.0f um2" $cell_area [llength $macros] $macro_area]
 
-# Core at 55% utilization, 1.5 times as wide as high. Rows are 2.72 um and sites 0.46 um.
-set utilization 0.55
-set aspect 1.5
+# Outline fixed at RTL freeze (the plan, Floorplan): 6667 sites by 752 rows, which is 55%
+# utilization of the frozen synthesis at 1.5:1. A later netlist change does not move it.
 set row_height 2.72
 set site_width 0.46
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-set core_width [expr { $site_width * round(sqrt($core_area * $aspect) / $site_width) }]
-set core_height [expr { $row_height * round(sqrt($core_area / $aspect) / $row_height) }]
-
-# The outline is limited to 7 mm2. If the cells need more, the core shrinks and the
-# utilization rises, which the report below shows.
+set core_width [expr { 6667 * $site_width }]
+set core_height [expr { 752 * $row_height }]
 set margin_x 10.12
 set margin_top 10.0
 set margin_bottom 10.88
-set die_limit 7.0e6
-set die_area [expr { ($core_width + 2 * $margin_x) * ($core_height + $margin_top + $margin_bottom) }]
-if { $die_area > $die_limit } {
-  set scale [expr { sqrt($die_limit / $die_area) }]
-  set core_width [expr { $site_width * floor(($core_width * $scale - 2 * $margin_x) / $site_width) }]
-  set core_height [expr { $row_height * floor(($core_height * $scale - $margin_top - $margin_bottom) / $row_height) }]
-  puts "Warning: the die is held to 7 mm2, so the core is smaller than 55% utilization asks"
-}
 set die_width [expr { $core_width + 2 * $margin_x }]
 set die_height [expr { $core_height + $margin_top + $margin_bottom }]
 set core_x0 $margin_x

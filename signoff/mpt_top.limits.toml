@@ -107,3 +107,15 @@ min = 1.0
 [[goal]]
 figure = "bench_error_latency_cycles"
 max = 400
+
+# outline at RTL freeze: 55% utilization of the frozen synthesis (778,407 um2 of cells and
+# 2,669,976 um2 of memories), 1.5:1 wide east-west, with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 6380000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53
