@@ -127,6 +127,87 @@ $(FINAL)/layout.png: $(BUILD)/stamps/gds flow/picture.tcl
 	PICTURE_DEF=$(STAGE_DIR)/eco.def PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; false; }
 
+# Hand-off views of the routed block for the chip level: the GDS, a LEF abstract, Liberty
+# models in every mode at ss, tt and ff, the netlist with and without supplies, the
+# parasitics and the constraints of each mode. The slow and fast parasitics are the ECO
+# stage's own, and the typical ones are extracted here with the kit's nominal rules.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_THREADS = 4
+HANDOFF_MODES = rate_a rate_b shift
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) $(HANDOFF_LIBS)
+.PHONY: views
+
+# The views follow the routed database and the GDS, which are brought up to date first.
+# With HANDOFF_COPY=1 a copy of the results alone (layout/eco.*, final/ and views/, without
+# the stamps) is taken as it stands, so that no stage runs again there.
+ifneq ($(HANDOFF_COPY),1)
+HANDOFF_LAYOUT = $(STAGE_DIR)/eco.odb
+HANDOFF_GDS = $(FINAL)/$(TOP).gds
+views: gds
+endif
+
+$(HANDOFF)/%: private THREADS = $(HANDOFF_THREADS)
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(TOP).gds $@
+
+$(HANDOFF)/$(TOP).lef: private LOG = $(LOGS)/handoff_abstract.log
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_LAYOUT) flow/handoff_abstract.tcl
+	@mkdir -p $(@D) $(LOGS)
+	ABSTRACT_LEF=$@ $(LAYOUT_RUN) flow/handoff_abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOG); false; }
+	@grep -h "^abstract:" $(LOG)
+
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v: private LOG = $(LOGS)/handoff_netlist.log
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v &: $(HANDOFF_LAYOUT) flow/handoff_netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	NETLIST_OUT=$(HANDOFF)/$(TOP).v NETLIST_PG_OUT=$(HANDOFF)/$(TOP)_pg.v $(LAYOUT_RUN) flow/handoff_netlist.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LOG); false; }
+
+# Parasitics at each corner
+$(HANDOFF)/$(TOP)_ss_100C_1v60.spef: $(STAGE_DIR)/eco_slow.spef $(HANDOFF_LAYOUT)
+	@mkdir -p $(@D)
+	cp $(STAGE_DIR)/eco_slow.spef $@
+
+$(HANDOFF)/$(TOP)_ff_n40C_1v95.spef: $(STAGE_DIR)/eco_fast.spef $(HANDOFF_LAYOUT)
+	@mkdir -p $(@D)
+	cp $(STAGE_DIR)/eco_fast.spef $@
+
+$(HANDOFF)/$(TOP)_tt_025C_1v80.spef: private LOG = $(LOGS)/handoff_extract.log
+$(HANDOFF)/$(TOP)_tt_025C_1v80.spef: $(HANDOFF_LAYOUT) flow/handoff_extract.tcl
+	@mkdir -p $(@D) $(LOGS)
+	EXTRACT_SPEF=$@ $(LAYOUT_RUN) flow/handoff_extract.tcl > /dev/null 2>&1 || { tail -20 $(LOG); false; }
+
+# Constraints of each mode as signed off, which times the routed block with propagated clocks
+$(HANDOFF)/$(TOP)_%.sdc: constraints/common.sdc constraints/%.sdc
+	@mkdir -p $(@D)
+	{ for sdc in $^; do echo "# $$sdc"; cat $$sdc; echo; done; echo "set_propagated_clock [all_clocks]"; } > $@
+
+# Timing models, one session for each mode and corner
+define handoff_model
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: private LOG = $(LOGS)/handoff_$(1)_$(2).log
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF_LAYOUT) $(SRAM_LIB) constraints/common.sdc \
+  constraints/$(1).sdc flow/handoff_model.tcl
+	@mkdir -p $$(@D) $(LOGS)
+	MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_SPEF=$$< MODEL_LIB=$$@ $$(LAYOUT_RUN) flow/handoff_model.tcl \
+	  > /dev/null 2>&1 || { tail -20 $$(LOG); false; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# Every view must be written and not empty, and the abstract and the models must read back.
+views: private THREADS = $(HANDOFF_THREADS)
+views: private LOG = $(LOGS)/handoff_check.log
+views: $(HANDOFF_VIEWS)
+	@status=0; for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "view not written: $$view"; status=1; }; done; \
+	  exit $$status
+	@CHECK_LEF=$(HANDOFF)/$(TOP).lef CHECK_LIBS="$(HANDOFF_LIBS)" $(OPENROAD_RUN) flow/handoff_check.tcl > $(LOG) 2>&1 \
+	  || { grep -h "^FAIL\|Error\|ERROR" $(LOG); false; }
+	@grep -h "^abstract:\|^pass\|^FAIL" $(LOG)
+
 # Clock tree targets: insertion and skew of clk_core in both rates, and the read margin of
 # every memory, on the DEF of CLOCK_STAGE
 CLOCK_STAGE = eco
