@@ -89,7 +89,8 @@
    "+test=collide",
    "+test=disable",
    "+test=reconfigure",
-   "+test=scan"
+   "+test=scan",
+   "+test=oneclock"
   ]
  },
  "spec": "doc/interface.rst",

@@ -22,10 +22,19 @@ module clock_switch_tb;
   localparam int SWITCH_CASES = 20;
   localparam int STORM_CASES = 30;
   localparam int RESET_CASES = 48;
+  localparam real DEAD_START_LIMIT = 64.0;
+  localparam int DEAD_CASES = 24;
+  localparam real DEAD_OFFSET_FIRST = -88.5;
+  localparam real DEAD_OFFSET_STEP = 9.0;
+  localparam real LATE_START_WINDOW = 600.0;
 
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
+  logic clk_a_alive = 1'b1;
   logic clk_b_alive = 1'b1;
+  realtime missed_a = -1.0;
+  realtime missed_b = -1.0;
+  string dead_clock = "";
   logic rst_core_n = 1'b1;
   logic rate_sel = 1'b0;
   logic permit;
@@ -46,13 +55,27 @@ module clock_switch_tb;
     .running_b  (running_b)
   );
 
+  // A clock named by +dead=a or +dead=b is held low from time 0, as a synthesizer that is
+  // off at power-up.
+  initial begin
+    if ($value$plusargs("dead=%s", dead_clock)) begin
+      clk_a_alive = dead_clock != "a";
+      clk_b_alive = dead_clock != "b";
+    end
+  end
+
   // clocks with a random phase
   // The phases are whole picoseconds and every stimulus lands 250 fs off that grid,
-  // so no input change meets a clock edge in the same time step.
+  // so no input change meets a clock edge in the same time step. A stopped clock stays
+  // low and notes the time of the first rising edge that it misses.
   initial begin
     #($urandom_range(1, 8333) / 1000.0);
     forever begin
-      clk_a = 1'b1;
+      if (clk_a_alive) begin
+        clk_a = 1'b1;
+      end else if (missed_a < 0.0) begin
+        missed_a = $realtime;
+      end
       #(PERIOD_A / 2.0);
       clk_a = 1'b0;
       #(PERIOD_A / 2.0);
@@ -64,6 +87,8 @@ module clock_switch_tb;
     forever begin
       if (clk_b_alive) begin
         clk_b = 1'b1;
+      end else if (missed_b < 0.0) begin
+        missed_b = $realtime;
       end
       #(PERIOD_B / 2.0);
       clk_b = 1'b0;
@@ -129,7 +154,10 @@ module clock_switch_tb;
   real worst_reset_stop = 0.0;
   real worst_reset_delay = 0.0;
   real worst_switch_time = 0.0;
+  real worst_dead_start = 0.0;
   realtime handover_rise = 0.0;
+  bit dead_handover = 1'b0;
+  realtime dead_request = 0.0;
 
   function automatic void fail(string message);
     errors++;
@@ -194,8 +222,10 @@ module clock_switch_tb;
 
   // pulses at clk_out
   // Every high pulse must be a whole high phase of clk_a or clk_b, which also names
-  // its source, and every low pulse must be at least the shorter half period.
+  // its source, and every low pulse must be at least the shorter half period. While
+  // steady_source is set, clk_out must keep that clock's period exactly.
   bit monitor_on = 1'b0;
+  source_t steady_source = SOURCE_NONE;
   realtime last_rise = 0.0;
   realtime last_fall = 0.0;
   realtime rise_interval = 0.0;
@@ -203,11 +233,41 @@ module clock_switch_tb;
   source_t last_pulse_source = SOURCE_NONE;
   int run_length = 0;
 
+  // A handover away from a stopped clock is timed from the request or from the first edge
+  // that the clock missed, whichever is later, and only against the dead-clock limit.
+  task automatic measure_dead_handover(source_t from, source_t to);
+    realtime since;
+    realtime missed;
+    real incoming;
+    since = dead_request;
+    missed = (from == SOURCE_A) ? missed_a : missed_b;
+    if (missed > since) begin
+      since = missed;
+    end
+    incoming = (last_rise - since) / period_of(to);
+    handovers++;
+    handover_rise = last_rise;
+    if (incoming > worst_dead_start) begin
+      worst_dead_start = incoming;
+    end
+    if (incoming > DEAD_START_LIMIT) begin
+      fail($sformatf("%s started %0.2f cycles after %s stopped and was deselected", name_of(to), incoming,
+                     name_of(from)));
+    end
+    dead_handover = 1'b0;
+    visible_a_valid = 1'b0;
+    visible_b_valid = 1'b0;
+  endtask
+
   task automatic measure_handover(source_t from, source_t to);
     real outgoing;
     real incoming;
     bit seen;
     realtime visible;
+    if (dead_handover) begin
+      measure_dead_handover(from, to);
+      return;
+    end
     seen = (from == SOURCE_A) ? visible_a_valid : visible_b_valid;
     visible = (from == SOURCE_A) ? visible_a : visible_b;
     if (!seen) begin
@@ -256,6 +316,10 @@ module clock_switch_tb;
     end
     rise_interval = $realtime - last_rise;
     last_rise = $realtime;
+    if (monitor_on && steady_source != SOURCE_NONE && (rise_interval < period_of(steady_source) - TOLERANCE ||
+                                                       rise_interval > period_of(steady_source) + TOLERANCE)) begin
+      fail($sformatf("clk_out period %0.4f ns while running on %s", rise_interval, name_of(steady_source)));
+    end
   end
 
   always @(negedge clk_out) begin
@@ -412,6 +476,64 @@ module clock_switch_tb;
     visible_b_valid = 1'b0;
   endtask
 
+  // first clk_out pulse after a given time, from a clock that runs alone
+  task automatic expect_start(source_t source, realtime since);
+    real cycles;
+    while (last_rise <= since && $realtime < since + (DEAD_START_LIMIT + 1.0) * period_of(source)) begin
+      #0.1;
+    end
+    if (last_rise <= since) begin
+      fail($sformatf("clk_out did not start on %s within %0.0f cycles", name_of(source), DEAD_START_LIMIT));
+    end else begin
+      cycles = (last_rise - since) / period_of(source);
+      if (cycles > worst_dead_start) begin
+        worst_dead_start = cycles;
+      end
+      if (cycles > DEAD_START_LIMIT) begin
+        fail($sformatf("clk_out started on %s after %0.2f cycles", name_of(source), cycles));
+      end
+    end
+  endtask
+
+  task automatic stop_clock(source_t source);
+    if (source == SOURCE_A) begin
+      missed_a = -1.0;
+      clk_a_alive = 1'b0;
+    end else begin
+      missed_b = -1.0;
+      clk_b_alive = 1'b0;
+    end
+  endtask
+
+  // A stopped clock that starts again must leave clk_out alone: no handover, no gap and no
+  // pulse of another length.
+  task automatic start_late(source_t source);
+    source_t running;
+    int handovers_before;
+    int pulses_before;
+    int pulses_expected;
+    wait_ps(1, 30000);
+    running = (last_source == SOURCE_NONE) ? ((source == SOURCE_A) ? SOURCE_B : SOURCE_A) : last_source;
+    handovers_before = handovers;
+    pulses_before = pulses;
+    steady_source = running;
+    if (source == SOURCE_A) begin
+      clk_a_alive = 1'b1;
+    end else begin
+      clk_b_alive = 1'b1;
+    end
+    #(LATE_START_WINDOW);
+    steady_source = SOURCE_NONE;
+    pulses_expected = int'(LATE_START_WINDOW / period_of(running));
+    if (handovers != handovers_before) begin
+      fail($sformatf("clk_out changed source when %s started", name_of(source)));
+    end
+    if (pulses - pulses_before < pulses_expected - 1) begin
+      fail($sformatf("%0d clk_out pulses in %0.0f ns after %s started, expected %0d", pulses - pulses_before,
+                     LATE_START_WINDOW, name_of(source), pulses_expected));
+    end
+  endtask
+
   // clk_out must stay low for a while
   task automatic expect_stopped(real time_span);
     int pulses_before;
@@ -430,19 +552,56 @@ module clock_switch_tb;
     logic rate_after;
     real delay;
     real width;
+    real offset;
     int handovers_before;
+    int pulses_before;
     realtime change_time;
+    source_t dead;
+    source_t live;
 
     // power-up
-    rate_sel = 1'($urandom_range(0, 1));
-    #0.00025;
-    rst_core_n = 1'b0;
-    #60.0;
-    last_fall = $realtime;
-    monitor_on = 1'b1;
-    rst_core_n = 1'b1;
-    expect_rate(rate_sel);
-    end_case();
+    if (dead_clock == "") begin
+      rate_sel = 1'($urandom_range(0, 1));
+      #0.00025;
+      rst_core_n = 1'b0;
+      #60.0;
+      last_fall = $realtime;
+      monitor_on = 1'b1;
+      rst_core_n = 1'b1;
+      expect_rate(rate_sel);
+      end_case();
+    end else begin
+
+      // one clock held low from time 0, rate_sel at A as after a register reset
+      dead = (dead_clock == "a") ? SOURCE_A : SOURCE_B;
+      live = (dead == SOURCE_A) ? SOURCE_B : SOURCE_A;
+      begin_case($sformatf("power-up with clk_%s held low", dead_clock));
+      rate_sel = 1'b0;
+      #0.00025;
+      rst_core_n = 1'b0;
+      #60.0;
+      last_fall = $realtime;
+      monitor_on = 1'b1;
+      rst_core_n = 1'b1;
+      change_time = $realtime;
+      if (live == SOURCE_B) begin
+        pulses_before = pulses;
+        wait_ps(1, 1500000);
+        if (pulses != pulses_before) begin
+          fail($sformatf("%0d clk_out pulses with the held clock selected", pulses - pulses_before));
+        end
+        rate_sel = 1'b1;
+        change_time = $realtime;
+      end
+      expect_start(live, change_time);
+      expect_rate(rate_sel);
+      end_case();
+
+      begin_case($sformatf("clk_%s starts late", dead_clock));
+      start_late(dead);
+      expect_rate(rate_sel);
+      end_case();
+    end
 
     // plain handovers
     for (int index = 0; index < SWITCH_CASES; index++) begin
@@ -555,6 +714,61 @@ module clock_switch_tb;
     expect_rate(1'b1);
     end_case();
 
+    // A clock stops low while its side runs, and rate_sel moves away from it at offsets
+    // that run from well before its last edge to well after. The last case of each
+    // direction also takes a core reset while the clock is stopped.
+    for (int direction = 0; direction < 2; direction++) begin
+      home = 1'(direction);
+      dead = home ? SOURCE_B : SOURCE_A;
+      live = home ? SOURCE_A : SOURCE_B;
+      for (int step = 0; step < DEAD_CASES; step++) begin
+        offset = DEAD_OFFSET_FIRST + step * DEAD_OFFSET_STEP;
+        begin_case($sformatf("%s stops, rate_sel to %s %0.1f ns after", name_of(dead), name_of(live), offset));
+        if (rate_sel != home) begin
+          rate_sel = home;
+          expect_rate(home);
+        end
+        handovers_before = handovers;
+        wait_ps(1, 20000);
+        if (offset < 0.0) begin
+          dead_request = $realtime;
+          dead_handover = 1'b1;
+          rate_sel = !home;
+          #(-offset);
+          stop_clock(dead);
+        end else begin
+          stop_clock(dead);
+          #(offset);
+          dead_request = $realtime;
+          dead_handover = 1'b1;
+          rate_sel = !home;
+        end
+        change_time = $realtime;
+        while (last_source != live &&
+               $realtime < change_time + period_of(dead) + (DEAD_START_LIMIT + 2.0) * period_of(live)) begin
+          #1.0;
+        end
+        dead_handover = 1'b0;
+        expect_rate(!home);
+        if (handovers != handovers_before + 1) begin
+          fail($sformatf("%0d handovers measured for one switch", handovers - handovers_before));
+        end
+        end_case();
+
+        if (step == DEAD_CASES - 1) begin
+          begin_case($sformatf("reset with clk_%s stopped", home ? "b" : "a"));
+          pulse_reset(50.0, !home, 1'b1);
+          expect_rate(!home);
+          end_case();
+        end
+
+        begin_case($sformatf("%s starts again", name_of(dead)));
+        start_late(dead);
+        expect_rate(!home);
+        end_case();
+      end
+    end
+
     // summary
     $display("clock switch: %0d cases, %0d handovers, %0d clk_out pulses checked", cases_passed + cases_failed,
              handovers, pulses);
@@ -565,6 +779,9 @@ module clock_switch_tb;
              worst_switch_time, 0.3 + (SWEEP_STEPS - 1) * SWEEP_STEP);
     $display("worst reset stop %0.2f cycles (limit %0.0f), core_rst_n fell %0.3f ns after the last pulse",
              worst_reset_stop, RESET_STOP_LIMIT, worst_reset_delay);
+    $display("power-up %s, worst start of the live clock with the other one stopped %0.2f cycles (limit %0.0f)",
+             dead_clock == "" ? "with both clocks" : {"with clk_", dead_clock, " held low"}, worst_dead_start,
+             DEAD_START_LIMIT);
     if (cases_failed != 0) begin
       $error("clock switch test failed");
     end

@@ -15,6 +15,8 @@ module mpt_tb;
   localparam int REOPEN_MARGIN = 64;
   localparam int REG_WAIT_LIMIT = 3000;
   localparam int REG_FAST_LIMIT = 4;
+  localparam int DEAD_START_CYCLES = 64;
+  localparam int START_WAIT_LIMIT = DEAD_START_CYCLES / 2 + 60;
   localparam int ERROR_LIMIT = 20;
   localparam realtime DRIVE_DELAY = 1.0;
   localparam realtime LOOK_DELAY = 0.5;
@@ -112,6 +114,8 @@ module mpt_tb;
 
   // clocks
   logic reg_clock;
+  bit clk_a_alive;
+  bit clk_b_alive;
   real period_a;
   realtime high_a;
   realtime low_a;
@@ -217,6 +221,7 @@ module mpt_tb;
   logic [31:0] request_data;
   bit request_acked;
   int request_linger;
+  int reg_wait_limit;
 
   // configuration sets of the reconfigure run
   logic [31:0] prior [0:5];
@@ -272,10 +277,12 @@ module mpt_tb;
 
   // Clocks. Each starts with a whole low phase, because a random start may have had it high
   // before time 0 and the macro model checks every pulse width. The offsets keep the edges of
-  // the three clocks apart.
+  // the three clocks apart. A sample clock that is not alive stays low, and the oneclock run
+  // holds clk_a low from time 0.
 
   initial begin
     clk_a = 1'b0;
+    clk_a_alive = !$test$plusargs("test=oneclock");
     rise_a = -1.0;
     if (!$value$plusargs("period_ns=%f", period_a))
       period_a = 8.333;
@@ -283,8 +290,10 @@ module mpt_tb;
     low_a = period_a - high_a;
     #(low_a + 0.7);
     forever begin
-      clk_a = 1'b1;
-      rise_a = $realtime;
+      if (clk_a_alive) begin
+        clk_a = 1'b1;
+        rise_a = $realtime;
+      end
       #(high_a);
       clk_a = 1'b0;
       #(low_a);
@@ -293,11 +302,14 @@ module mpt_tb;
 
   initial begin
     clk_b = 1'b0;
+    clk_b_alive = 1;
     rise_b = -1.0;
     #7.9;
     forever begin
-      clk_b = 1'b1;
-      rise_b = $realtime;
+      if (clk_b_alive) begin
+        clk_b = 1'b1;
+        rise_b = $realtime;
+      end
       #5.0;
       clk_b = 1'b0;
       #5.0;
@@ -933,6 +945,7 @@ module mpt_tb;
   initial begin
     request_pending = 0;
     request_linger = 0;
+    reg_wait_limit = REG_WAIT_LIMIT;
     forever begin
       wait (request_pending == 1);
       port_access();
@@ -965,7 +978,7 @@ module mpt_tb;
         request_acked = 1;
         request_data = reg_rdata;
         last_ack_time = $realtime;
-      end else if (waited > REG_WAIT_LIMIT) begin
+      end else if (waited > reg_wait_limit) begin
         fail($sformatf("no reg_ack for the %s of %h", request_write ? "write" : "read", request_address[11:0]));
         break;
       end
@@ -1067,6 +1080,11 @@ module mpt_tb;
   endtask
 
   task automatic power_up(input bit rate_b);
+    release_resets(rate_b);
+    check_core_reset_values();
+  endtask
+
+  task automatic release_resets(input bit rate_b);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     repeat (4) @(posedge reg_clock);
@@ -1088,7 +1106,28 @@ module mpt_tb;
     core_judging = 1;
     #3.3;
     rst_core_n = 1'b1;
-    check_core_reset_values();
+  endtask
+
+  // STATUS is a core register, so its read is answered only once clk_core runs. The limit
+  // allows 64 cycles of clk_b (32 of clk_reg) for the start on one clock, and 60 more for
+  // RATE_SEL's crossing, the core's reset release and the access's own crossing.
+  task automatic expect_core_clock(input bit target, input string what);
+    logic [31:0] status;
+    realtime begin_time;
+    begin_time = $realtime;
+    reg_wait_limit = START_WAIT_LIMIT;
+    read_reg(ADDR_STATUS, status);
+    reg_wait_limit = REG_WAIT_LIMIT;
+    if (!request_acked) begin
+      fail($sformatf("clk_core did not start on clk_%s %s", target ? "b" : "a", what));
+      finish_run();
+      return;
+    end
+    $display("clk_core on clk_%s %s: STATUS answered after %0.0f ns", target ? "b" : "a", what,
+             $realtime - begin_time);
+    if (status[1] !== target)
+      fail($sformatf("STATUS.RATE is %b on clk_%s %s", status[1], target ? "b" : "a", what));
+    on_b = target;
   endtask
 
   // With EN high the tracker may already run again, so RUNNING is not checked then.
@@ -1731,6 +1770,91 @@ module mpt_tb;
       check_reg(address);
   endtask
 
+  // clk_a has been held low since time 0, and the core started on clk_b alone when RATE_SEL
+  // was written after the resets. Then the same case runs on clk_a alone after a second reset
+  // of both sides, and then each clock stops low while the core runs on it, with the tracker
+  // stopped, and RATE_SEL moves to the other one. Each stopped clock starts again in the middle
+  // of a later run, and the words must not notice.
+  task automatic power_up_one_clock();
+    release_resets(0);
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_core_clock(1, "with clk_a held low since power-up");
+    check_core_reset_values();
+  endtask
+
+  // The word count of the run before stays until dif_sel leaves 00, so each run waits for that.
+  task automatic wait_start(input string what);
+    int begin_cycle;
+    begin_cycle = cycle;
+    while (stopping && !finished) begin
+      @(posedge clk_a or posedge clk_b);
+      if (cycle - begin_cycle > 2000) begin
+        fail($sformatf("the tracker did not start %s", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_axes(input string what);
+    if (dwells_done < 2)
+      fail($sformatf("dif_sel did not move from azimuth to elevation %s", what));
+  endtask
+
+  task automatic run_oneclock();
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+    wait_start("on clk_b alone");
+    finish_case();
+    check_axes("on clk_b alone");
+
+    // both resets, clk_b stopped in them and clk_a started for the first time
+    core_reset_assert();
+    reg_reset_assert();
+    repeat (4) @(posedge reg_clock);
+    clk_b_alive = 0;
+    repeat (2) @(posedge reg_clock);
+    clk_a_alive = 1;
+    repeat (4) @(posedge reg_clock);
+    #(DRIVE_DELAY);
+    rst_reg_n = 1'b1;
+    for (int address = ADDR_CTRL; address <= ADDR_SCALE; address++)
+      check_reg(address);
+    core_reset_release(SAMPLES_IDLE);
+    expect_core_clock(0, "with clk_b held low in the reset");
+    check_core_reset_values();
+    prepare_case();
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+    wait_start("on clk_a alone");
+    wait_words(2, 2 * run_limit());
+    clk_b_alive = 1;
+    finish_case();
+    check_axes("on clk_a alone");
+
+    // clk_a stops while the core runs on it
+    clk_a_alive = 0;
+    repeat (3) @(posedge reg_clock);
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_core_clock(1, "after clk_a stopped");
+    enable(SAMPLES_REPLAY);
+    wait_start("after clk_a stopped");
+    wait_words(2, 2 * run_limit());
+    clk_a_alive = 1;
+    wait_words(3, run_limit());
+    check_axes("after clk_a stopped");
+    disable_tracking();
+    wait_cycles(STOP_MARGIN + 10);
+
+    // and clk_b the same way, with the whole case after it
+    clk_b_alive = 0;
+    repeat (3) @(posedge reg_clock);
+    write_reg(ADDR_CTRL, 32'h0);
+    expect_core_clock(0, "after clk_b stopped");
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+    wait_start("after clk_b stopped");
+  endtask
+
   // Scan mode with scan_en low: clk_scan clocks both sides of the register port and the
   // whole core, and both reset pins act directly.
   task automatic run_scan();
@@ -1800,10 +1924,14 @@ module mpt_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case_name = test_name == "resets" || test_name == "disable" ? "restart" : test_name == "bins" ? "cleared" : test_name;
+    case_name = test_name == "resets" || test_name == "disable" || test_name == "oneclock" ? "restart" :
+                test_name == "bins" ? "cleared" : test_name;
     @(posedge reg_clock);
     load_case(case_name);
-    power_up(case_rate_b);
+    if (test_name == "oneclock")
+      power_up_one_clock();
+    else
+      power_up(case_rate_b);
     prepare_case();
     case (test_name)
       "workload": run_workload();
@@ -1817,6 +1945,7 @@ module mpt_tb;
       "disable": run_disable();
       "reconfigure": run_reconfigure();
       "scan": run_scan();
+      "oneclock": run_oneclock();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -3,9 +3,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/bench
+work=${TEST_BUILD:-$root/build}/bench
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-tests=${*:-workload resets rate backpressure gaps bins saturate collide disable reconfigure scan}
+tests=${*:-workload resets rate backpressure gaps bins saturate collide disable reconfigure scan oneclock}
 period=8.333
 mkdir -p "$work"
 

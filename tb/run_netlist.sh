@@ -6,7 +6,7 @@ test=$1
 netlist=$(realpath "$2")
 seed=${3:-1}
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/netlist_tests/$test/$(basename "$netlist" .v)
+work=${TEST_BUILD:-$root/build}/netlist_tests/$test/$(basename "$netlist" .v)
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cell_lef=${CELL_LEF:-$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef}
 sram_lef=${SRAM_LEF:-$root/build/mpt_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef}
@@ -52,9 +52,26 @@ files=$work/files.f
   echo "$root/tb/${test}_tb.sv"
 } > "$files"
 
-log=$work/run.log
-(cd "$work" && "$root/tools/simulate_netlist.sh" "$files" "${test}_tb" "$seed" "${plusargs[@]}") | tee "$log"
+# The clock switch test runs once per power-up: both clocks, then each clock held low from
+# time 0.
+runs=(run)
+if [ "$test" = clock_switch ]; then
+  runs=(run dead_a dead_b)
+fi
+failed=0
+for run in "${runs[@]}"; do
+  extra=()
+  case $run in
+    dead_a) extra=(+dead=a) ;;
+    dead_b) extra=(+dead=b) ;;
+  esac
+  log=$work/$run.log
+  (cd "$work" && "$root/tools/simulate_netlist.sh" "$files" "${test}_tb" "$seed" "${plusargs[@]}" "${extra[@]}") | tee "$log" || true
 
-# pass only on a clean count line
-grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 | grep -q ' 0 failed$'
+  # pass only on a clean count line
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 | grep -q ' 0 failed$' || failed=1
+done
+if [ $failed != 0 ]; then
+  exit 1
+fi
 exit $traced
