@@ -90,7 +90,7 @@ $(eval $(call layout_stage,scan,$(STAGE_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,$(STAGE_DIR)/scan.odb flow/stitch.tcl $(TIMING_INPUTS)))
 
 # From the clock tree on, stages time both corners and take the layout tool's own settings.
-LATE_INPUTS = flow/corners.tcl flow/extract.tcl flow/fill.tcl flow/memory_delays.tcl $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
+LATE_INPUTS = flow/corners.tcl flow/extract.tcl flow/fill.tcl flow/memory_delays.tcl flow/clock_paths.tcl $(wildcard flow/cts_*.tcl) $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
 $(eval $(call layout_stage,cts,$(STAGE_DIR)/place.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,eco,$(STAGE_DIR)/route.odb $(STAGE_DIR)/route_antennas.rpt $(LATE_INPUTS)))

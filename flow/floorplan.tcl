@@ -208,14 +208,26 @@ foreach lower [lrange $column_tops 0 end-1] upper [lrange $column_tops 1 end] {
 set middle [expr { $die_height / 2 }]
 set clock_y [lindex [lsort -real -index 1 [lmap gap $gaps { list $gap [expr { abs($gap - $middle) }] }]] 0 0]
 set pin_pitch 5.44
-foreach name { clk_reg clk_scan clk_a clk_b } offset { -1.5 -0.5 0.5 1.5 } {
+foreach name { clk_scan clk_a clk_b } offset { -0.5 0.5 1.5 } {
   place_pin -pin_name $name -layer met3 -location [list 0 [expr { $clock_y + $offset * $pin_pitch }]] -force_to_die_boundary
 }
+
+# The register port sits at the southwest corner: clk_reg at the foot of the west edge, the
+# port's pins at the west end of the south edge and the register side's logic in a region
+# between them. Its inputs have no minimum delay, so every input needs hold delay as long as
+# clk_reg's insertion at the fast corner. From the middle of the west edge to the port at the
+# middle of the south edge that insertion came to 0.98 ns, which took about 7 ns of delay
+# cells at the slow corner and left the port's setup 0.05 ns short in the flow's timing.
+set register_y [expr { $core_y0 + 30.0 }]
+place_pin -pin_name clk_reg -layer met3 -location [list 0 $register_y] -force_to_die_boundary
+set register_x1 [expr { [lindex $column_x 0] - $pin_margin }]
+set_io_pin_constraint -pin_names [port_names { reg_* }] \
+  -region [format "bottom:%.2f-%.2f" $pin_margin $register_x1]
 
 set_io_pin_constraint -pin_names [port_names { smp_* dif_sel* }] \
   -region [format "left:%.2f-%.2f" $core_y0 [expr { $keepout_y0 - $pin_margin }]]
 set_io_pin_constraint -pin_names [port_names { err_* }] -region right:*
-set_io_pin_constraint -pin_names [port_names { reg_* rst_* scan_mode scan_en }] -region bottom:*
+set_io_pin_constraint -pin_names [port_names { rst_* scan_mode scan_en }] -region bottom:*
 set excluded [list -exclude top:* -exclude [format "left:%.2f-%.2f" [expr { $keepout_y0 - $pin_margin }] $die_height]]
 foreach column $column_x {
   lappend excluded -exclude [format "bottom:%.2f-%.2f" [expr { $column - $pin_margin }] [expr { $column + $macro_width + $pin_margin }]]
@@ -267,12 +279,17 @@ proc free_place { width x y } {
   }
   error "no room for a clock root cell near $x $y"
 }
+# The scan mux of clk_core drives the spine's inverters beside it. Its strongest size clocks
+# every sink of clk_core 0.2 ns sooner than mux2_4, whose 0.42 ns edge also slowed the spine.
+[$block findInst u_core_clock_mux.u_cell] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+
 set root_cells { u_clock_switch.u_gate_a.u_cell u_clock_switch.u_gate_b.u_cell u_clock_switch_invert_A
   u_clock_switch_invert_B u_clock_switch_nand u_core_clock_mux.u_cell u_reg_clock_mux.u_cell }
 set root_x [expr { $core_x0 + 20.0 }]
 foreach name $root_cells {
   set inst [$block findInst $name]
-  set spot [free_place [um [[$inst getMaster] getWidth]] $root_x $clock_y]
+  set y [expr { $name eq "u_reg_clock_mux.u_cell" ? $register_y : $clock_y }]
+  set spot [free_place [um [[$inst getMaster] getWidth]] $root_x $y]
   $inst setOrient [lindex $spot 2]
   $inst setLocation [lindex $spot 0] [lindex $spot 1]
   $inst setPlacementStatus FIRM
@@ -289,7 +306,19 @@ foreach inst [$block getInsts] {
     $region addInst $inst
   }
 }
-puts [format "clock pins and root at y %.1f um" $clock_y]
+# The register side of the register port, beside its pins and clk_reg
+set region [odb::dbRegion_create $block register_port]
+odb::dbBox_create $region [expr { round($core_x0 * $dbu) }] [expr { round($core_y0 * $dbu) }] \
+  [expr { round(($register_x1 - 5.0) * $dbu) }] [expr { round(($core_y0 + 200.0) * $dbu) }]
+set members 0
+foreach inst [$block getInsts] {
+  if { [string match u_regs.u_host.* [$inst getName]] && ![$inst isFixed] } {
+    $region addInst $inst
+    incr members
+  }
+}
+puts [format "clock pins and root at y %.1f um, clk_reg and the register port at y %.1f um (%d cells)" \
+  $clock_y $register_y $members]
 
 file mkdir $::env(STAGE_DIR)
 write_db $::env(STAGE_DIR)/floorplan.odb

@@ -1,6 +1,9 @@
+source flow/clock_paths.tcl
+
 # Memory delays. A memory whose clock does not trail its latest read register by that
-# register's hold time, 5% of the latency and the hold uncertainty, with some time in hand,
-# at either corner, gets a longer tail of cells behind the small buffer at its clock pin.
+# register's hold time, 5% of the latency below the point that the two share in the tree,
+# and the hold uncertainty, with some time in hand, at either corner, gets a longer tail of
+# cells behind the small buffer at its clock pin.
 # Delay cells add four times as much at the slow corner as at the fast one, and inverters
 # under twice as much, so the tails are inverters. Each entry is a tail and what it adds
 # (ns) at the slow and the fast corner.
@@ -16,8 +19,9 @@ set tails {
     sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 1.20 0.66
 }
 
-# The tail behind a head: the old one goes, the new one drives the memory's clock pin. Nets
-# take other names than cells, since a SPEF reader reads NAME:N as a pin of the cell NAME.
+# The tail behind a head: the old one goes, the new one stands beside the memory's clock pin
+# and drives it. Nets take other names than cells, since a SPEF reader reads NAME:N as a pin
+# of the cell NAME.
 # Returns the new cells.
 proc set_tail { head masters } {
   set block [ord::get_db_block]
@@ -39,7 +43,11 @@ proc set_tail { head masters } {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  set box [$head getBBox]
+  set pin [$memory getBBox]
+  set macro [[$memory getInst] getBBox]
+  set x [$pin xMin]
+  set dbu [$block getDbUnitsPerMicron]
+  set y [expr { [$pin yMin] - [$macro yMin] < $dbu ? [$macro yMin] - 4 * $dbu : [$macro yMax] + $dbu }]
   set parent [[$head findITerm X] getNet]
   set index 0
   set cells {}
@@ -49,7 +57,7 @@ proc set_tail { head masters } {
     $net setSigType CLOCK
     [$inst findITerm A] connect $parent
     [$inst findITerm Y] connect $net
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend cells $inst
     set parent $net
@@ -88,14 +96,19 @@ proc lengthen_tails { heads guard } {
     set name [$head getName]
     regexp {^(.*)_clk([01])_delay$} $name -> macro port
     set short { slow 0.0 fast 0.0 }
+    set memory_term [[[ord::get_db_block] findInst $macro] findITerm clk$port]
     foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
       set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter is_register_clock]
       if { [llength $clock_pin] != 1 } { continue }
-      foreach { corner arrival } { slow arrival_max_rise fast arrival_min_rise } {
-        set clock_time [get_property [get_pins $macro/clk$port] $arrival]
+      set register_term [[sta::sta_to_db_inst [get_cells -of_objects $end]] findITerm [get_property $clock_pin lib_pin_name]]
+      foreach { corner property } { slow arrival_max fast arrival_min } {
+        set clock_time [get_property [get_pins $macro/clk$port] ${property}_rise]
+        set register_time [get_property $clock_pin ${property}_rise]
+        set common [common_arrival $memory_term $register_term $property]
         set path_end [lindex [find_timing_paths -to $end -path_delay min -corner $corner] 0]
         set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
-        set needed [expr { [get_property $clock_pin $arrival] + $hold + 0.05 * $clock_time + 0.05 + $guard }]
+        set variation [expr { 0.05 * ($clock_time - $common) + 0.05 * ($register_time - $common) }]
+        set needed [expr { $register_time + $hold + $variation + 0.05 + $guard }]
         dict set short $corner [expr { max([dict get $short $corner], $needed - $clock_time) }]
       }
     }

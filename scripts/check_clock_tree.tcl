@@ -124,7 +124,9 @@ if { $corner eq [lindex $corners 0] } {
 
 # Read margin. Read data is valid only until just after the next rising edge, and the register
 # that takes it samples on that edge, so the register must be clocked ahead of its memory by
-# its hold time, 5% of the latency and the hold uncertainty.
+# its hold time, the hold uncertainty and 5% of each clock path below the point that the two
+# share, where variation would move them apart.
+source flow/clock_paths.tcl
 puts [format "  %-22s %8s %8s %8s %8s %8s  %s" memory clock register margin needed slack "latest register"]
 foreach macro [$block getInsts] {
   if { ![[$macro getMaster] isBlock] } { continue }
@@ -142,7 +144,10 @@ foreach macro [$block getInsts] {
       set path_end [lindex [find_timing_paths -to $end -path_delay min] 0]
       set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
       set margin [expr { $clock_time - $register_time }]
-      set needed [expr { $hold + $variation * max($clock_time, $register_time) + $hold_uncertainty + $margin_extra }]
+      set register_term [[sta::sta_to_db_inst $register] findITerm [get_property $clock_pin lib_pin_name]]
+      set common [common_arrival [$macro findITerm clk$port] $register_term arrival_max]
+      set spread [expr { $variation * ($clock_time - $common) + $variation * ($register_time - $common) }]
+      set needed [expr { $hold + $spread + $hold_uncertainty + $margin_extra }]
       set slack [expr { $margin - $needed }]
       if { $worst eq "" || $slack < [lindex $worst 3] } {
         set worst [list $clock_time $register_time $margin $slack $needed [get_full_name $end]]

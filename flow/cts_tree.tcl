@@ -1,0 +1,181 @@
+# clk_core tree: leaf buffers, memory heads, H-tree and spine
+
+# A cell of the tree, placed at x y (microns), driving the pins of a group, its input on parent.
+# Its net takes another name than the cell, since a SPEF reader reads NAME:N as a pin of the
+# cell NAME.
+proc tree_cell { master name group parent x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach sink $group {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $net
+  }
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] } {
+      $term connect $net
+    } elseif { [$term isInputSignal] } {
+      $term connect $parent
+      set input $term
+    }
+  }
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  return [list $input [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]]
+}
+
+proc centre { group } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap sink $group { lindex $sink 1 }]
+  set ys [lmap sink $group { lindex $sink 2 }]
+  return [list [expr { [tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu }] \
+    [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu }]]
+}
+
+# Free registers of clk_core are grouped as the gates' registers are, behind leaf buffers.
+# The balance below lines them up with the gate copies.
+set free {}
+set memory_pins {}
+foreach term [$root_net getITerms] {
+  if { [$term isOutputSignal] } { continue }
+  set inst [$term getInst]
+  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] } {
+    lappend memory_pins $term
+  } elseif { ![string match *dlclkp* [[$inst getMaster] getName]] } {
+    lappend free [list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+}
+set index 0
+foreach group [split_group $free $group_size $group_span] {
+  tree_cell sky130_fd_sc_hd__clkbuf_4 clk_core_leaf[incr index] $group $root_net {*}[centre $group]
+}
+
+# Memories are clocked after the registers that take their read data. Each clock pin gets a
+# small buffer beside it at the level of the gate copies, and behind it a tail of inverter
+# pairs sized further down.
+set memory_heads {}
+foreach term $memory_pins {
+  set pin [$term getBBox]
+  set macro [[$term getInst] getBBox]
+  set y [expr { [$pin yMin] - [$macro yMin] < $dbu ? [$macro yMin] - 4 * $dbu : [$macro yMax] + $dbu }]
+  set name "[[$term getInst] getName]_[[$term getMTerm] getName]_delay"
+  tree_cell sky130_fd_sc_hd__clkbuf_2 $name [list [list $term 0 0]] $root_net \
+    [expr { [$pin xMin] / double($dbu) }] [expr { $y / double($dbu) }]
+  lappend memory_heads [$block findInst $name]
+}
+
+# H-tree from the middle of the die. The tree builder's own tree of clk_core, behind the gate
+# copies too, came to 5.3 to 5.8 ns at the slow corner with 9 to 13 cells between the mux and
+# a register, so clk_core gets a tree of six. Each node splits its box into quadrants and
+# drives each quadrant that holds sinks from cells of its own at the node's centre, so that
+# every way from the centre to a sink has the same length and the same number of cells. At
+# the last level, leaf drivers stand among compact groups of at most twelve sinks. The spine
+# and the second level are inverters, which drive long wires faster, and the other levels
+# strong buffers. A cell at the middle drives at most four cells at the middle of its
+# quadrant, and a cell there at most four leaf drivers. With eight, the long wires from the
+# middle gave the second level 0.99 ns edges at sign-off, and their slow rising edge cost the
+# memories' read paths 0.26 ns. Buffers in place of the two inverter levels kept the first level's edges within
+# 0.75 ns, but clocked every sink 0.4 ns later and missed the output budget of rate A by up
+# to 0.9 ns, so the inverters stay and that slew stands as a listed miss.
+set tree_depth 2
+set tree_masters { sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_16 }
+set tree_fans { 4 4 }
+set leaf_drivers {}
+proc h_tree { sinks x0 y0 x1 y1 depth name } {
+  set cx [expr { ($x0 + $x1) / 2 }]
+  set cy [expr { ($y0 + $y1) / 2 }]
+  set quadrants { {} {} {} {} }
+  foreach sink $sinks {
+    set quadrant [expr { ([lindex $sink 1] >= $cx) + 2 * ([lindex $sink 2] >= $cy) }]
+    lset quadrants $quadrant [concat [lindex $quadrants $quadrant] [list $sink]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [lindex $::tree_masters $depth]
+  set inputs {}
+  foreach quadrant { 0 1 2 3 } box [list [list $x0 $y0 $cx $cy] [list $cx $y0 $x1 $cy] [list $x0 $cy $cx $y1] [list $cx $cy $x1 $y1]] {
+    set members [lindex $quadrants $quadrant]
+    if { [llength $members] == 0 } { continue }
+    set part 0
+    if { $depth == $::tree_depth } {
+      foreach group [split_group $members 12 [expr { 150 * $dbu }]] {
+        set input [tree_cell $master ${name}_${quadrant}_[incr part] $group $::root_net {*}[centre $group]]
+        lappend ::leaf_drivers [[lindex $input 0] getInst]
+        lappend inputs $input
+      }
+      continue
+    }
+    set children [h_tree $members {*}$box [expr { $depth + 1 }] ${name}_$quadrant]
+    foreach group [split_group $children [lindex $::tree_fans $depth] [expr { 10000 * $dbu }]] {
+      lappend inputs [tree_cell $master ${name}_${quadrant}_[incr part] $group $::root_net \
+        [expr { $cx / double($dbu) }] [expr { $cy / double($dbu) }]]
+    }
+  }
+  return $inputs
+}
+
+# Each memory's head stands among the registers that take its read data, at their centre,
+# and shares a leaf driver with the nearest of them, so that the memory and those registers
+# share the tree down to the last level and variation on the tree moves them alike. The head
+# drives the wire to the memory, with the tail beside the memory's pin. By the memory's own
+# pin, a head came under another quadrant's branch, and the 5% of variation on the branches
+# that the two did not share cost the read paths up to 0.37 ns at the slow corner. With the
+# head at the pin and its wire on a shared leaf net, every register there was clocked 0.45
+# ns later, so the head now takes the long wire itself.
+set read_centres {}
+foreach head $memory_heads {
+  regexp {^(.*)_clk([01])_delay$} [$head getName] -> macro port
+  set xs {}
+  set ys {}
+  foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $end]]] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] == 0 } { continue }
+  dict set read_centres [$head getName] [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+    [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
+}
+dict for { name centre } $read_centres {
+  set head [$block findInst $name]
+  lassign $centre x y
+  foreach term [$head getITerms] {
+    if { [$term isOutputSignal] } {
+      foreach load [[$term getNet] getITerms] {
+        if { [$load isInputSignal] } { set pin [$load getBBox] }
+      }
+    }
+  }
+  set distance [expr { (abs([$pin xMin] - $x) + abs([$pin yMin] - $y)) / double($dbu) }]
+  $head swapMaster [[ord::get_db] findMaster [expr { $distance > 800 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8" }]]
+  $head setLocation $x $y
+}
+puts "memory heads placed among their read registers: [dict size $read_centres]"
+
+set sinks [lmap term [$root_net getITerms] {
+  if { [$term isOutputSignal] } { continue }
+  set name [[$term getInst] getName]
+  if { [dict exists $read_centres $name] } {
+    list $term {*}[dict get $read_centres $name]
+  } else {
+    set box [[$term getInst] getBBox]
+    list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+}]
+set top [h_tree $sinks [$core xMin] [$core yMin] [$core xMax] [$core yMax] 0 clk_core_tree]
+
+# Spine from the scan mux to the middle of the die, in two halves, each for half of the
+# cells there. One inverter for all of them gave 0.9 ns edges.
+set mux [[$block findInst u_core_clock_mux.u_cell] getBBox]
+set index 0
+foreach group [split_group $top [expr { ([llength $top] + 1) / 2 }] [expr { 100000 * $dbu }]] {
+  tree_cell sky130_fd_sc_hd__clkinv_16 clk_core_spine[incr index] $group $root_net \
+    [expr { [$mux xMax] / double($dbu) + 2 }] [expr { [$mux yMin] / double($dbu) + 3 * $index }]
+}
+global_connect
+detailed_placement
+puts "clk_core tree: [llength $sinks] sinks under [llength $leaf_drivers] leaf drivers"
+
