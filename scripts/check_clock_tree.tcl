@@ -122,11 +122,43 @@ if { $corner eq [lindex $corners 0] } {
   }
 }
 
+# Segments of the latest and the earliest sink's path against the plan's budget: the root
+# (pin to the scan mux's output, 1.2 ns), the spine and the tree's levels (1.8 ns), and the
+# clock gates and leaf cells below them (0.6 ns)
+source flow/clock_paths.tcl
+proc output_arrival { inst edge } {
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] } {
+      return [get_property [get_pins "[$inst getName]/[[$term getMTerm] getName]"] arrival_max_$edge]
+    }
+  }
+}
+foreach { label sink } [list latest $latest_sink earliest $earliest_sink] {
+  regexp {^(.*)/([^/]+)$} $sink -> inst_name pin_name
+  set path [clock_path [[$block findInst $inst_name] findITerm $pin_name]]
+  set inverting 0
+  set cells {}
+  foreach inst $path {
+    lappend cells [list $inst [expr { $inverting % 2 ? "fall" : "rise" }]]
+    if { [regexp {__(clk)?inv_} [[$inst getMaster] getName]] } { incr inverting }
+  }
+  set root 0.0
+  set tree 0.0
+  foreach cell [lreverse $cells] {
+    lassign $cell inst edge
+    set time [output_arrival $inst $edge]
+    if { [$inst getName] eq "u_core_clock_mux.u_cell" } { set root $time }
+    if { [string match clk_core_tree_* [$inst getName]] || [string match clk_core_spine* [$inst getName]] } { set tree $time }
+    puts [format "    %-8s %7.3f  %s (%s)" $label $time [$inst getName] [string map { sky130_fd_sc_hd__ "" } [[$inst getMaster] getName]]]
+  }
+  puts [format "  segments of the %s sink: root %.3f ns (1.2), spine and tree %.3f ns (1.8), gates and leaves %.3f ns (0.6)" \
+    $label $root [expr { $tree - $root }] [expr { [dict get $sink_time $sink] - $tree }]]
+}
+
 # Read margin. Read data is valid only until just after the next rising edge, and the register
 # that takes it samples on that edge, so the register must be clocked ahead of its memory by
 # its hold time, the hold uncertainty and 5% of each clock path below the point that the two
 # share, where variation would move them apart.
-source flow/clock_paths.tcl
 puts [format "  %-22s %8s %8s %8s %8s %8s  %s" memory clock register margin needed slack "latest register"]
 foreach macro [$block getInsts] {
   if { ![[$macro getMaster] isBlock] } { continue }
