@@ -165,3 +165,14 @@ Second review
        gone.
      - Bench run ``resets`` and the unit test of ``mpt_regs`` (register reset with clk_core
        stopped in mid-access).
+   * - S6
+     - With clk_a held low from power-up and RATE_SEL at B, side A of the clock switch
+       never cleared its enable nor passed the token, so clk_core never started on clk_b
+       and the core reset did not assert.
+     - high
+     - Each side watches the other clock through a flop that toggles on every edge of it.
+       A side that finds the other clock stopped clears that side's enable, which is safe
+       while that clock is low, and takes the clock over when RATE_SEL selects it.
+     - ``tb/clock_switch_tb.sv`` (power-up with either clock held low, and each clock
+       stopped while its side runs) on the RTL, and bench run ``oneclock``. The run on the
+       switch's gates (``make switch-netlist``) is open until the next layout.

@@ -7,17 +7,29 @@ registers are specified in interface.rst, and the floorplan and budgets in plan.
 Clocks and power-up
 -------------------
 
-clk_a and clk_b must both toggle during the power-up reset, at least three cycles each
-while ``rst_core_n`` is low. The clock switch stops each side on that side's own falling
-edge, so a side whose clock never toggles keeps its power-up state, and the core's reset
-may then not assert. After power-up a clock that stops is handled as follows.
+clk_core may start on one sample clock. The other may be held low from power-up, and
+either may stop low later, for instance while the receiver runs at rate B with
+synthesizer A off. The switch finds a stopped clock by itself and runs clk_core on the
+clock that RATE_SEL selects, if that clock runs. The interface specification gives the
+times, in its section Clock start and stop.
 
-* A switch to a clock that is not running leaves clk_core stopped until ``rst_core_n``.
-  The core reset that follows starts the side that RATE_SEL selects.
-* After a reset, side A starts first and hands over to B when RATE_SEL is B. A system that
-  runs on clk_b alone must therefore still run clk_a during and just after the reset.
-* A clock that dies while its side is running, or stops high, is not handled. clk_core
-  then stays stopped or high until both clocks run again.
+During the power-up reset, the clock that is to run must toggle for at least three cycles
+with ``rst_core_n`` low. A clock held low through that reset leaves its side of the switch
+in an unknown state until the switch clears it, up to eight cycles of the running clock
+after ``rst_core_n`` rises. The core reset may therefore come only then, but it always
+comes before clk_core runs.
+
+A clock must stop low. Once stopped, it may start again while ``rst_core_n`` is low, or
+after at least 12 cycles of the other clock counted from the latest of its stop, the
+release of ``rst_core_n`` and the start of the other clock. A clock that starts sooner can
+be taken for a stopped one and have its enable cleared while it runs. A clock held low
+from power-up counts as stopped at power-up. If both clocks stop, start them while
+``rst_core_n`` is low, or one after the other with 12 cycles between them. A clock that
+stops high is not handled, and clk_core then stays high.
+
+To switch a synthesizer off, select the other rate first and wait for STATUS.RATE, so that
+the core closes the stream as in a rate change. A switch to a clock that is stopped leaves
+clk_core stopped until that clock starts.
 
 clk_reg must run whenever the register port is used. clk_scan is used only with
 ``scan_mode`` high and may be tied low otherwise.

@@ -221,7 +221,45 @@ of the faster clock. The stream reopens eight cycles after clk_core runs again. 
 had already ended keep going when the clock returns, so a dwell that ended before the rate
 change still gives its word, and the first new word comes from the next full dwell at the
 new rate. A change back during a handover waits until the handover ends. A switch to a
-clock that never starts leaves clk_core stopped until ``rst_core_n``.
+clock that is stopped leaves clk_core stopped until that clock runs, as the next section
+describes.
+
+Clock start and stop
+--------------------
+
+The block runs on either sample clock alone as well as on both, so the synthesizer that
+is not selected may be switched off. Each side of the clock switch watches the other
+clock, and a clock that has had no edge for about ten cycles of the running clock is
+taken as stopped. The switch then holds that side off, and the running clock can drive
+clk_core without it. This covers a clock held low from power-up as well as one that stops
+later. Times in the table are counted in cycles of the clock that starts.
+
+======================================= =================================================
+Event                                   Outcome
+======================================= =================================================
+``rst_core_n`` released while one clock clk_core starts on the running clock within 11
+is held low                             cycles if RATE_SEL selects it. Otherwise it stays
+                                        stopped until RATE_SEL changes or the selected
+                                        clock starts.
+The clock that drives clk_core stops    clk_core stops low with it. Once RATE_SEL selects
+low                                     the other clock, that clock takes over within 16
+                                        cycles of the last edge of the stopped clock, or
+                                        within 7 of the change of RATE_SEL if that comes
+                                        later. This handover does not wait for the core.
+RATE_SEL selects a stopped clock        The running clock hands over as in a rate change,
+                                        and clk_core stays stopped until the selected
+                                        clock starts or RATE_SEL changes back.
+A stopped clock starts again            clk_core is not disturbed. If that clock is
+                                        selected and clk_core is stopped, clk_core starts
+                                        on it within 8 cycles of its first edge.
+======================================= =================================================
+
+A handover away from a stopped clock comes without the core's permit, because the core
+stopped with its clock and sees the new rate only when clk_core runs again. A dwell that
+was in progress at the stop may therefore hold samples of both rates. A clock that is to
+be switched off is best deselected first, so that the core closes the stream as in a rate
+change. The integration notes give the rules for a clock that stops, in their section
+Clocks and power-up.
 
 Resets
 ------
@@ -237,8 +275,8 @@ rst_core_n alone                clk_core stops low, then the core resets: sequen
                                 ``dif_sel`` 00, status. Configuration (held in the register
                                 domain) is sent to the core again after release, and
                                 memory contents are kept. After release clk_core starts on
-                                the rate that RATE_SEL selects, and with EN still high the
-                                tracker starts again with azimuth.
+                                the rate that RATE_SEL selects, if that clock runs, and
+                                with EN still high the tracker starts again with azimuth.
 rst_reg_n alone                 CTRL and configuration return to their reset values, so EN
                                 falls and the tracker stops, and RATE_SEL returns to A. An
                                 access in progress is dropped without ``reg_ack``. The core

@@ -1,4 +1,7 @@
-// One side of the clock switch, on the falling edge of its own clock
+// One side of the clock switch, on the falling edge of its own clock. Besides its gate
+// enable and token, each side watches the other clock through a beat flop that toggles on
+// every edge of it. When that beat has stood still for eight of our edges, we hold the other
+// side's enable cleared and may take the clock over without its token.
 module mpt_clock_switch_side #(
   parameter bit HOME = 1'b0,
   parameter bit SELECT = 1'b0
@@ -9,21 +12,38 @@ module mpt_clock_switch_side #(
   input  logic permit,
   input  logic other_enable,
   input  logic other_token,
+  input  logic other_beat,
+  input  logic stopped,
+  input  logic found,
   output logic side_rst_n,
   output logic enable,
-  output logic token
+  output logic token,
+  output logic beat,
+  output logic other_stopped,
+  output logic other_found,
+  output logic other_waived
 );
 
   logic rate_seen;
   logic permit_seen;
-  logic other_running;
+  logic other_enable_seen;
   logic other_token_seen;
+  logic other_beat_seen;
+  logic other_beat_last;
+  logic other_beat_moved;
+  logic other_heard;
+  logic [3:0] quiet;
+  logic watch_rst_n;
+  logic found_rise;
+  logic found_fall;
+  logic other_running;
   logic released;
   logic deciding;
   logic selected;
   logic owner;
   logic handover;
   logic pass;
+  logic takeover;
   logic start;
 
   // local reset
@@ -46,8 +66,77 @@ module mpt_clock_switch_side #(
     .clk   (clk),
     .rst_n (side_rst_n),
     .d     ({rate_sel, permit, other_enable, other_token}),
-    .q     ({rate_seen, permit_seen, other_running, other_token_seen})
+    .q     ({rate_seen, permit_seen, other_enable_seen, other_token_seen})
   );
+
+  // beats
+  always_ff @(negedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= !beat;
+    end
+  end
+
+  mpt_clock_switch_sync u_beat_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (other_beat),
+    .q     (other_beat_seen)
+  );
+
+  // other clock stopped
+  // A running beat stands still for at most two of our edges, and a stop of our own adds
+  // two edges of old samples, so eight edges mean a stopped clock. After a takeover the count
+  // holds from eight to eleven, so that the other side sees our token before it may start.
+  assign other_beat_moved = other_beat_seen != other_beat_last;
+  assign watch_rst_n = rst_core_n && !found;
+
+  always_ff @(negedge clk or negedge watch_rst_n) begin
+    if (!watch_rst_n) begin
+      other_beat_last <= 1'b0;
+      other_heard <= 1'b0;
+      quiet <= 4'd2;
+    end else begin
+      other_beat_last <= other_beat_seen;
+      if (takeover) begin
+        quiet <= 4'd8;
+      end else if (other_beat_moved && (!quiet[3] || quiet[2])) begin
+        other_heard <= 1'b1;
+        quiet <= '0;
+      end else if (quiet != 4'd15) begin
+        quiet <= quiet + 4'd1;
+      end
+    end
+  end
+
+  assign other_stopped = quiet[3];
+
+  // finding
+  // A side whose clock stops keeps its count, and a stale finding would hold the other side
+  // cleared. So a new finding, or being held ourselves, restarts the other count with a
+  // pulse in our high phase, which can't outlast our clock because it stops low.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      found_rise <= 1'b0;
+    end else begin
+      found_rise <= quiet[3] && (quiet[2:0] == 3'd0 || stopped);
+    end
+  end
+
+  always_ff @(negedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      found_fall <= 1'b0;
+    end else begin
+      found_fall <= found_rise;
+    end
+  end
+
+  assign other_found = found_rise && !found_fall;
+
+  // A clock that has not run since power-up leaves its enable unknown until we clear it, so
+  // that enable counts only once its beat has moved.
+  assign other_running = (other_enable_seen || !other_heard) && !(quiet[3] && quiet[2:0] != 3'd0);
 
   // token ownership
   // Each side toggles its token when it gives the clock away. The home side owns
@@ -72,22 +161,43 @@ module mpt_clock_switch_side #(
 
   assign handover = enable && !selected && permit_seen;
   assign pass = deciding && owner && !other_running && !selected;
+  assign takeover = other_stopped && selected && !owner;
   assign start = !enable && owner && !other_running && (selected || !deciding);
 
   // gate enable
-  // The enable has no asynchronous reset. Clearing it at an arbitrary time could meet the
-  // rising edge that closes the gate's latch, so a reset stops the clock through released,
-  // one falling edge after the local reset synchronizer.
-  always_ff @(negedge clk) begin
-    released <= side_rst_n;
-    enable <= released && (start || (enable && !handover));
+  // A reset stops the clock through released, so the enable never changes near the rising
+  // edge that closes the gate's latch. The other side clears both flops at once, but only
+  // once our clock has stopped low and left the latch open, and released then takes the
+  // release of that clear like the first stage of a synchronizer.
+  always_ff @(negedge clk or posedge stopped) begin
+    if (stopped) begin
+      released <= 1'b0;
+      enable <= 1'b0;
+    end else begin
+      released <= side_rst_n;
+      enable <= released && (start || (enable && !handover));
+    end
+  end
+
+  // core reset waiver
+  // Once we have run with the other clock stopped, the core reset stops waiting for the
+  // other side's reset, so a later switch to that clock doesn't reset the core.
+  always_ff @(negedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      other_waived <= 1'b0;
+    end else if (!side_rst_n) begin
+      other_waived <= 1'b0;
+    end else if (other_stopped && enable) begin
+      other_waived <= 1'b1;
+    end
   end
 
   // token toggle
-  always_ff @(negedge clk or negedge side_rst_n) begin
-    if (!side_rst_n) begin
+  // The pin resets the token, so that a side never clocked still shows a known token.
+  always_ff @(negedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       token <= 1'b0;
-    end else if (handover || pass) begin
+    end else if (handover || pass || takeover) begin
       token <= !token;
     end
   end

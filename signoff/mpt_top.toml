@@ -80,6 +80,26 @@ reason = "the switch asserts the core reset once both sides are stopped; the cor
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_clock_switch.u_side_a.beat", "u_clock_switch.u_side_b.beat"]
+reason = "each side's beat toggles on every falling edge of its clock, and the other side takes it through a two-flop synchronizer on its own falling edge to learn whether that clock runs"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.u_side_a.quiet[3]", "u_clock_switch.u_side_b.quiet[3]"]
+reason = "a side that has found the other clock stopped clears that side's enable and release flops asynchronously; it rises only after eight of its own edges without a beat from the other clock, so the cleared flops' clock is stopped low and their gate's latch is open, and it falls only after the other clock's beat has moved again, which the release flop then takes as the first stage of a synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.u_side_a.found_rise", "u_clock_switch.u_side_a.found_fall", "u_clock_switch.u_side_b.found_rise", "u_clock_switch.u_side_b.found_fall"]
+reason = "a new finding restarts the other side's stop count through its asynchronous reset with a pulse in the finder's high phase; the count only decides after eight of its own edges, so a pulse at any phase of that clock restarts it without a partial update that matters"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_switch.u_side_a.other_waived", "u_clock_switch.u_side_b.other_waived"]
+reason = "a side that has run with the other clock stopped stops the core reset from waiting on the other side's reset; it joins core_rst_n as the sides' reset synchronizers do, and the core reset synchronizer releases it on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable"]
 reason = "which side runs, read by the sequencer through a two-flop synchronizer on clk_core"
 
