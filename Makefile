@@ -242,6 +242,12 @@ test-bench:
 
 test: test-model test-units test-switch test-bench
 
+# Survivors of the sign-off's mutant check, each proved equivalent to the RTL or killed
+# again by a unit testbench, on at most two threads
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutants/run.sh
+
 # Constraints and taps on the placed design, in every mode and corner
 early: $(STAGE_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/place.def --out build/signoff/early
