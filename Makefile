@@ -90,7 +90,7 @@ $(eval $(call layout_stage,scan,$(STAGE_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,$(STAGE_DIR)/scan.odb flow/stitch.tcl $(TIMING_INPUTS)))
 
 # From the clock tree on, stages time both corners and take the layout tool's own settings.
-LATE_INPUTS = flow/corners.tcl flow/extract.tcl flow/fill.tcl flow/memory_delays.tcl flow/clock_paths.tcl $(wildcard flow/cts_*.tcl) $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
+LATE_INPUTS = flow/corners.tcl flow/extract.tcl flow/fill.tcl flow/memory_delays.tcl flow/clock_paths.tcl $(wildcard flow/cts_*.tcl) flow/pin_access.tcl $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
 $(eval $(call layout_stage,cts,$(STAGE_DIR)/place.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,eco,$(STAGE_DIR)/route.odb $(STAGE_DIR)/route_antennas.rpt $(LATE_INPUTS)))
@@ -291,14 +291,39 @@ scan-sim: $(CHECK_NETLIST)
 xcheck: $(CHECK_NETLIST)
 	tb/run_netlist.sh xcheck $(CHECK_NETLIST)
 
-switch-netlist: $(CHECK_NETLIST)
-	tb/run_netlist.sh clock_switch $(CHECK_NETLIST)
+# Delays of the routed block at the slow and the fast corner, in the constraints of rate A
+SDF_CORNERS = ss_100C_1v60 ff_n40C_1v95
+SWITCH_SDF = $(foreach corner,$(SDF_CORNERS),$(BUILD)/netlists/eco_$(corner).sdf)
 
-# The whole sign-off, outside CI: every stage to GDS, the sign-off command and the own checks
+define sdf_corner
+$(BUILD)/netlists/eco_$(1).sdf: private THREADS = $(CHECK_THREADS)
+$(BUILD)/netlists/eco_$(1).sdf: private LOG = $(LOGS)/sdf_$(1).log
+$(BUILD)/netlists/eco_$(1).sdf: $(STAGE_DIR)/eco.odb $(STAGE_DIR)/eco_$(2).spef flow/sdf.tcl $(SDC) $(SRAM_LIB)
+	@mkdir -p $$(@D) $(LOGS)
+	SDF_CORNER=$(1) SDF_SPEF=$(STAGE_DIR)/eco_$(2).spef SDF_OUT=$$@ $$(LAYOUT_RUN) flow/sdf.tcl > /dev/null 2>&1 \
+	  || { tail -20 $$(LOG); false; }
+endef
+$(eval $(call sdf_corner,ss_100C_1v60,slow))
+$(eval $(call sdf_corner,ff_n40C_1v95,fast))
+
+# The switch's test on its gates without delays, then on the routed netlist with the slowest
+# delays of the slow corner and the fastest of the fast one. Each case runs even when one
+# before it fails.
+switch-netlist: $(CHECK_NETLIST) $(BUILD)/netlists/eco.v $(SWITCH_SDF)
+	@status=0; \
+	tb/run_netlist.sh clock_switch $(CHECK_NETLIST) || status=1; \
+	tb/run_netlist.sh clock_switch_sdf $(BUILD)/netlists/eco.v $(BUILD)/netlists/eco_ss_100C_1v60.sdf max || status=1; \
+	tb/run_netlist.sh clock_switch_sdf $(BUILD)/netlists/eco.v $(BUILD)/netlists/eco_ff_n40C_1v95.sdf min || status=1; \
+	exit $$status
+
+# The whole sign-off, outside CI: every stage to GDS, the sign-off command with its record
+# in runs/, and every own check, each run even when one before it fails
+OWN_CHECKS = check check-route check-clocks scan-sim xcheck switch-netlist equivalence
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) check-clocks || status=1; \
-	$(MAKE) scan-sim xcheck switch-netlist || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
 	exit $$status

@@ -14,6 +14,8 @@ BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 MUX = re.compile(r"^sky130_fd_sc_hd__mux2i?_\d+$")
 SWITCH_PREFIX = "u_clock_switch."
+RESET_PINS = ("RESET_B", "SET_B")
+CLOCK_PINS = ("CLK", "CLK_N")
 
 
 class Cell:
@@ -33,11 +35,13 @@ class Netlist:
     """The cells of a flat netlist's top module. An assign counts as a buffer."""
 
     def __init__(self, text):
-        match = re.search(r"\bmodule\s+\S+\s*\(.*?\);(.*?)\bendmodule", text, re.S)
+        match = re.search(r"\bmodule\s+(\S+)\s*\(.*?\);(.*?)\bendmodule", text, re.S)
         if not match:
             sys.exit("no module in the netlist")
+        self.module = match.group(1)
         self.cells = []
-        body = re.sub(r"/\*.*?\*/|//[^\n]*", "", match.group(1), flags=re.S)
+        body = re.sub(r"/\*.*?\*/|//[^\n]*", "", match.group(2), flags=re.S)
+        self.inputs = set(re.findall(r"\binput\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", body))
         for statement in body.split(";"):
             statement = statement.strip()
             words = statement.split(None, 1)
@@ -292,6 +296,295 @@ def write_switch(cells, port_inputs, outputs, inverted_outputs, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+# Delays of the clock switch
+
+def sdf_split(pin):
+    """Instance and pin of an SDF pin path, with the escapes of the instance removed."""
+    match = re.match(r"^((?:\\.|[^.\\])*)\.([^.\\]+)$", pin)
+    if not match:
+        return None, re.sub(r"\\(.)", r"\1", pin)
+    return re.sub(r"\\(.)", r"\1", match.group(1)), match.group(2)
+
+
+def sdf_blocks(text):
+    """The header and each CELL entry of an SDF file as the timer writes it, an entry a
+    line that opens with (CELL."""
+    parts = re.split(r"\n(?=[ \t]*\(CELL\s)", text)
+    if len(parts) < 2:
+        sys.exit("no CELL entry in the SDF")
+    header, cells = parts[0] + "\n", parts[1:]
+    last = cells[-1].rstrip()
+    if not last.endswith(")"):
+        sys.exit("the SDF ends inside an entry")
+    cells[-1] = last[:-1]
+    for cell in cells:
+        plain = re.sub(r"\\.", "", cell)
+        if plain.count("(") != plain.count(")"):
+            sys.exit(f"unbalanced CELL entry in the SDF: {cell[:80]}")
+    return header, [cell.rstrip() for cell in cells]
+
+
+def sdf_range(values):
+    """Least and greatest of the numbers in SDF delay values such as (0.1::0.2) (0.3::0.4)."""
+    numbers = [float(number) for number in re.findall(r"-?\d+(?:\.\d*)?(?:[eE]-?\d+)?", values)]
+    if not numbers:
+        return (0.0, 0.0)
+    return (min(numbers), max(numbers))
+
+
+def delay_limits(cells, directions, drivers, port_nets, inputs, outputs, arcs, setups, widths):
+    """How far before and after the edge at its clock port the switch can sample rate_sel
+    or permit: the clock's delay to each flop that reads them less their own delay, widened
+    by the flop's setup and hold limits. Also the most by which a pulse at clk_out can
+    differ from a phase of its clock, and the shortest pulse at rst_core_n that is sure to
+    reach every flop."""
+    memo = {}
+
+    def arrival(instance, pin):
+        """Least and greatest delay from each input port to a load pin."""
+        key = (instance, pin)
+        if key in memo:
+            return memo[key]
+        memo[key] = {}
+        net = cells[instance].pins[pin].strip()
+        result = {}
+        port = port_nets.get(net, net if net in inputs else None)
+        if port is not None:
+            wire = arcs.get(((None, port), key), (0.0, 0.0))
+            result[port] = wire
+        elif net in drivers and drivers[net][0].kind != "assign":
+            driver, output = drivers[net]
+            name = driver.plain_name()
+            wire = arcs.get(((name, output), key), (0.0, 0.0))
+            for start in driver.pins:
+                if directions[driver.kind].get(start) != "input" or (name, start, output) not in arcs:
+                    continue
+                # through a flop or a clock gate only from its clock
+                if SEQUENTIAL.match(driver.kind) and start not in CLOCK_PINS:
+                    continue
+                cell_delay = arcs[(name, start, output)]
+                for origin, (low, high) in arrival(name, start).items():
+                    total = (low + cell_delay[0] + wire[0], high + cell_delay[1] + wire[1])
+                    if origin in result:
+                        total = (min(total[0], result[origin][0]), max(total[1], result[origin][1]))
+                    result[origin] = total
+        memo[key] = result
+        return result
+
+    # clock to clk_out: a pulse there differs from its source's phase by the difference of
+    # a rise and a fall delay on the way, which the spread of the path's delays bounds
+    spread = 0.0
+    output = outputs["clk_out"].strip()
+    driver, pin = drivers[output]
+    for start in driver.pins:
+        if (driver.plain_name(), start, pin) in arcs:
+            cell_delay = arcs[(driver.plain_name(), start, pin)]
+            for port, (low, high) in arrival(driver.plain_name(), start).items():
+                if port in ("clk_a", "clk_b"):
+                    spread = max(spread, high + cell_delay[1] - low - cell_delay[0])
+
+    before = 0.0
+    after = 0.0
+    for name, cell in cells.items():
+        if not SEQUENTIAL.match(cell.kind) or "D" not in cell.pins:
+            continue
+        data = [delay for port, delay in arrival(name, "D").items() if port in ("rate_sel", "permit")]
+        clock_pin = "CLK_N" if "CLK_N" in cell.pins else "CLK"
+        clocks = [delay for port, delay in arrival(name, clock_pin).items() if port in ("clk_a", "clk_b")]
+        if data and not clocks:
+            sys.exit(f"no clock delay to {name}")
+        for data_low, data_high in data:
+            for clock_low, clock_high in clocks:
+                before = max(before, data_high - clock_low + setups[name])
+                after = max(after, clock_high - data_low + setups[name])
+    # A reset pulse reaches the flops only if it outlasts every gate on its way and meets
+    # the flops' own pulse width, after the way has shrunk it by the spread of its delays.
+    reset_pulse = max(widths.values(), default=0.0)
+    shrink = 0.0
+    for name, cell in cells.items():
+        for start in cell.pins:
+            if directions[cell.kind].get(start) != "input" or "rst_core_n" not in arrival(name, start):
+                continue
+            if start in RESET_PINS:
+                low, high = arrival(name, start)["rst_core_n"]
+                shrink = max(shrink, high - low)
+            elif not SEQUENTIAL.match(cell.kind):
+                delays = [arc[1] for key, arc in arcs.items() if len(key) == 3 and key[0] == name and key[1] == start]
+                reset_pulse = max([reset_pulse] + delays)
+    return before, after, spread, reset_pulse + shrink
+
+
+def reduce_sdf(netlist, directions, block_sdf, path):
+    """Keeps the switch's own entries of the block's SDF. Interconnect from a driver outside
+    the switch is moved to the input port that stands for that driver. Every cell with a
+    timing arc and every load pin of a driven net must end up annotated."""
+    cells = {cell.plain_name(): cell for cell in netlist.cells if cell.kind != "assign"}
+    port_nets = {cell.pins["X"].strip(): cell.pins["A"].strip() for cell in netlist.cells
+                 if cell.kind == "assign" and re.match(r"^\w+$", cell.pins["A"].strip())}
+    module = netlist.module
+    inputs = netlist.inputs
+    drivers = connectivity(netlist, directions)
+
+    # what needs delays
+    timed = {name for name, cell in cells.items()
+             if "input" in directions[cell.kind].values() and "output" in directions[cell.kind].values()}
+    loads = {}
+    for name, cell in cells.items():
+        for pin, net in cell.pins.items():
+            net = net.strip()
+            if directions[cell.kind].get(pin) == "input" and (net in drivers or net in inputs):
+                loads[(name, pin)] = net.lstrip("\\").strip()
+
+    arcs = {}
+    setups = defaultdict(float)
+    widths = defaultdict(float)
+    header, entries = sdf_blocks(Path(block_sdf).read_text())
+    header = re.sub(r'\(DESIGN\s+"[^"]*"\)', f'(DESIGN "{module}")', header)
+    kept = []
+    annotated = set()
+    wired = set()
+    moved = 0
+    for entry in entries:
+        instance = re.search(r"\(INSTANCE\s*([^)]*)\)", entry).group(1).strip()
+        if instance:
+            name = re.sub(r"\\(.)", r"\1", instance)
+            if name in cells:
+                kept.append(entry)
+                annotated.add(name)
+                for start, end, values in re.findall(r"\(IOPATH\s+(\S+)\s+(\S+)\s+(.*)\)\s*$", entry, re.M):
+                    arcs[(name, start, end)] = sdf_range(values)
+                for values in re.findall(r"\((?:SETUP|HOLD)\s+\([^)]*\)\s+\([^)]*\)\s+(.*)\)\s*$", entry, re.M):
+                    setups[name] = max(setups[name], *(abs(value) for value in sdf_range(values)))
+                for values in re.findall(r"\(WIDTH\s+\((?:negedge RESET_B|negedge SET_B)\)\s+(.*)\)\s*$", entry, re.M):
+                    widths[name] = max(widths[name], sdf_range(values)[1])
+            continue
+        lines = []
+        for line in entry.splitlines():
+            wire = re.match(r"^(\s*)\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)$", line)
+            if not wire:
+                lines.append(re.sub(r'\(CELLTYPE\s+"[^"]*"\)', f'(CELLTYPE "{module}")', line))
+                continue
+            load = sdf_split(wire.group(3))
+            if load not in loads:
+                continue
+            source = sdf_split(wire.group(2))
+            source_name = wire.group(2)
+            if source[0] not in cells and source[1] not in inputs:
+                port = port_nets.get("\\" + loads[load]) or port_nets.get(loads[load])
+                if port is None:
+                    continue
+                source_name = port
+                moved += 1
+            lines.append(f"{wire.group(1)}(INTERCONNECT {source_name} {wire.group(3)} {wire.group(4)}")
+            wired.add(load)
+            arcs[(sdf_split(source_name), load)] = sdf_range(wire.group(4))
+        kept.insert(0, "\n".join(lines))
+
+    Path(path).write_text(header + "\n".join(kept) + "\n)\n")
+    nets = set(loads.values())
+    wired_nets = {loads[load] for load in wired}
+    print(f"cells with delays: {len(annotated & timed)} of {len(timed)} "
+          f"({len(cells) - len(timed)} cells without arcs)")
+    print(f"nets with delays: {len(wired_nets)} of {len(nets)}, load pins {len(wired)} of {len(loads)}, "
+          f"{moved} from drivers outside moved to input ports")
+    outputs = {cell.pins["X"].strip(): cell.pins["A"].strip().lstrip("~") for cell in netlist.cells
+               if cell.kind == "assign"}
+    before, after, spread, reset_pulse = delay_limits(cells, directions, drivers, port_nets, netlist.inputs,
+                                                         outputs, arcs, setups, widths)
+    print(f"sample window: {before:.3f} ns before, {after:.3f} ns after")
+    print(f"pulse spread: {spread:.3f} ns")
+    print(f"shortest reset: {reset_pulse:.3f} ns")
+    problems = [f"no delays for {name}" for name in sorted(timed - annotated)]
+    problems += [f"no wire delay to {name}/{pin}" for name, pin in sorted(set(loads) - wired)]
+    for problem in problems[:20]:
+        print(problem, file=sys.stderr)
+    return 1 if problems else 0
+
+
+# Timing checks of the clock switch
+
+def classify_violations(netlist, directions, violations_path, start):
+    """Sorts the timing check violations of a run on the extracted switch. A violation
+    counts as a crossing when the checked pin hears a port or a flop of the other clock,
+    directly or through the asynchronous set or reset of the flop that drives it. Clock nets
+    leave X in the first cycle, so pulse width checks before START ns count apart. Any other
+    violation fails."""
+    drivers = connectivity(netlist, directions)
+    cells = {cell.plain_name(): cell for cell in netlist.cells if cell.kind != "assign"}
+
+    def sources(net, seen, through_reset=True):
+        """Clock ports and other ports that a net hears, back through gates and through the
+        asynchronous pins of the flops that drive it, but not those of the flops before."""
+        net = net.strip()
+        if (net, through_reset) in seen:
+            return set()
+        seen.add((net, through_reset))
+        if net in netlist.inputs:
+            return {net}
+        if net not in drivers:
+            return set()
+        cell, _ = drivers[net]
+        if cell.kind == "assign":
+            return sources(cell.pins["A"].lstrip("~"), seen, through_reset)
+        if SEQUENTIAL.match(cell.kind):
+            found = {domain(cell)}
+            for pin in RESET_PINS:
+                if pin in cell.pins and through_reset:
+                    found |= sources(cell.pins[pin], seen, False)
+            return found
+        found = set()
+        for pin, source in cell.pins.items():
+            if directions[cell.kind].get(pin) == "input":
+                found |= sources(source, seen, through_reset)
+        return found
+
+    def domain(cell):
+        clocks = set()
+        for pin in CLOCK_PINS:
+            if pin in cell.pins:
+                clocks |= {port for port in sources(cell.pins[pin], set()) if port in ("clk_a", "clk_b")}
+        if len(clocks) != 1:
+            sys.exit(f"{cell.plain_name()} is clocked by {sorted(clocks) or 'nothing'}")
+        return clocks.pop()
+
+    counts = defaultdict(int)
+    inside = []
+    lines = Path(violations_path).read_text().splitlines()
+    for line in lines:
+        words = line.split()
+        if len(words) != 3:
+            sys.exit(f"can't read the violation: {line}")
+        time, name, check = words
+        if name not in cells:
+            sys.exit(f"violation at {name}, which is not a cell of the switch")
+        cell = cells[name]
+        own = domain(cell)
+        if check in ("$setup", "$hold", "$setuphold"):
+            pins = [pin for pin in cell.pins if directions[cell.kind].get(pin) == "input"
+                    and pin not in RESET_PINS + CLOCK_PINS]
+        elif check in ("$recovery", "$removal", "$recrem"):
+            pins = [pin for pin in RESET_PINS if pin in cell.pins]
+        else:
+            if float(time) < start:
+                counts[("start-up", name, check)] += 1
+                continue
+            pins = [pin for pin in CLOCK_PINS + RESET_PINS if pin in cell.pins]
+        heard = set()
+        for pin in pins:
+            heard |= sources(cell.pins[pin], set())
+        if heard - {own}:
+            counts[("crossing", name, check)] += 1
+        else:
+            inside.append(f"{time} ns {name} {check}")
+    for (kind, name, check), count in sorted(counts.items(), key=lambda item: item[0][1:]):
+        print(f"{kind}: {count} x {check} at {name}")
+    for line in inside:
+        print(f"FAIL inside one clock: {line}")
+    print(f"timing checks: {len(lines)} violations, {len(lines) - len(inside)} at crossings or start-up, "
+          f"{len(inside)} inside one clock")
+    return 1 if inside else 0
+
+
 # Ports
 
 def drop_output(text, port):
@@ -322,6 +615,18 @@ def main():
     switch.add_argument("output")
     switch.add_argument("--lef", nargs="+", required=True)
 
+    delays = commands.add_parser("sdf", help="the block's SDF reduced to the cells of an extracted switch")
+    delays.add_argument("netlist", help="the switch as the switch command writes it")
+    delays.add_argument("block_sdf")
+    delays.add_argument("output")
+    delays.add_argument("--lef", nargs="+", required=True)
+
+    crossings = commands.add_parser("crossings", help="timing check violations of the extracted switch, sorted")
+    crossings.add_argument("netlist", help="the switch as the switch command writes it")
+    crossings.add_argument("violations", help="a line each: time in ns, instance, check")
+    crossings.add_argument("--lef", nargs="+", required=True)
+    crossings.add_argument("--start", type=float, default=0.0, help="end of start-up, ns")
+
     drop = commands.add_parser("drop-output", help="a copy without the named output ports")
     drop.add_argument("netlist")
     drop.add_argument("output")
@@ -338,6 +643,10 @@ def main():
 
     netlist = Netlist(text)
     directions = read_directions(args.lef)
+    if args.command == "sdf":
+        return reduce_sdf(netlist, directions, args.block_sdf, args.output)
+    if args.command == "crossings":
+        return classify_violations(netlist, directions, args.violations, args.start)
     if args.command == "chains":
         chains, problems = chain_lengths(netlist, directions)
         for index, (length, inverted) in enumerate(chains):

@@ -12,7 +12,6 @@ module clock_switch_tb;
   localparam real PERIOD_A = 8.333;
   localparam real PERIOD_B = 10.0;
   localparam real TOLERANCE = 0.002;
-  localparam real MIN_PULSE = PERIOD_A / 2.0 - TOLERANCE;
   localparam real HANDOVER_LIMIT = 4.0;
   localparam real RESET_STOP_LIMIT = 3.0;
   localparam real SETTLE_TIME = 700.0;
@@ -54,6 +53,18 @@ module clock_switch_tb;
     .running_a  (running_a),
     .running_b  (running_b)
   );
+
+  // Pulse widths at clk_out carry the difference between the rise and fall delays of the
+  // gates on the way, which +pulse_tolerance=NS allows for in a run with real delays. Periods
+  // keep the tight tolerance.
+  real pulse_tolerance = TOLERANCE;
+  real min_pulse = PERIOD_A / 2.0 - TOLERANCE;
+
+  initial begin
+    if ($value$plusargs("pulse_tolerance=%f", pulse_tolerance)) begin
+      min_pulse = PERIOD_A / 2.0 - pulse_tolerance;
+    end
+  end
 
   // A clock named by +dead=a or +dead=b is held low from time 0, as a synthesizer that is
   // off at power-up.
@@ -148,6 +159,7 @@ module clock_switch_tb;
   int pulses = 0;
   int handovers = 0;
   real min_high = 1.0e9;
+  real high_range[2][2] = '{'{1.0e9, 0.0}, '{1.0e9, 0.0}};
   real min_low = 1.0e9;
   real worst_outgoing = 0.0;
   real worst_incoming = 0.0;
@@ -179,46 +191,112 @@ module clock_switch_tb;
   // synchronizer holds rate_sel = B and permit = 1 while side A runs. That is the first
   // edge at which side A can act on the request, and the outgoing count runs from it
   // to the falling edge of clk_out that ends A's last pulse. The same holds for B.
-  logic [1:0] shadow_a_first;
-  logic [1:0] shadow_a_second;
-  logic [1:0] shadow_b_first;
-  logic [1:0] shadow_b_second;
+  //
+  // With real delays a side samples its inputs some time before or after the edge at its
+  // clock port, within +sample_before=NS and +sample_after=NS. We sample at both ends of
+  // that window. An edge at which either end shows the request counts as visible, so a
+  // handover is never blamed on a sample we could not see, and the outgoing count runs
+  // from the last such edge until one at which both ends agree. Without a window both ends
+  // are the edge itself. The enables are read a quarter period after the edge, once they
+  // have settled.
+  real sample_before = 0.0;
+  real sample_after = 0.0;
+  logic [1:0] request_past;
+  logic [1:0] early_a_first;
+  logic [1:0] early_a_second;
+  logic [1:0] late_a_first;
+  logic [1:0] late_a_second;
+  logic [1:0] early_b_first;
+  logic [1:0] early_b_second;
+  logic [1:0] late_b_first;
+  logic [1:0] late_b_second;
   realtime visible_a;
   realtime visible_b;
   bit visible_a_valid = 1'b0;
   bit visible_b_valid = 1'b0;
+  bit visible_a_sure = 1'b0;
+  bit visible_b_sure = 1'b0;
+
+  initial begin
+    void'($value$plusargs("sample_before=%f", sample_before));
+    void'($value$plusargs("sample_after=%f", sample_after));
+    if (sample_after >= PERIOD_A / 4.0) begin
+      $fatal(1, "sample window of %0.3f ns after the edge is too long", sample_after);
+    end
+  end
+
+  // The delayed copy runs only with a window, because Verilator refuses a zero delay.
+  always @(rate_sel or permit) begin
+    if (sample_before > 0.0) begin
+      request_past <= #(sample_before) {rate_sel, permit};
+    end
+  end
 
   always @(negedge clk_a) begin
     realtime edge_time;
     edge_time = $realtime;
-    shadow_a_second = shadow_a_first;
-    shadow_a_first = {rate_sel, permit};
-    #0.5;
-    if (running_a === 1'b1 && shadow_a_second === 2'b11 && !visible_a_valid) begin
+    early_a_second = early_a_first;
+    early_a_first = (sample_before > 0.0) ? request_past : {rate_sel, permit};
+    if (sample_after > 0.0) begin
+      #(sample_after);
+    end
+    late_a_second = late_a_first;
+    late_a_first = {rate_sel, permit};
+    #(PERIOD_A / 4.0 - sample_after);
+    if (running_a === 1'b1 && (early_a_second === 2'b11 || late_a_second === 2'b11) && !visible_a_sure) begin
       visible_a = edge_time;
       visible_a_valid = 1'b1;
+      visible_a_sure = early_a_second === 2'b11 && late_a_second === 2'b11;
     end
   end
 
   always @(negedge clk_b) begin
     realtime edge_time;
     edge_time = $realtime;
-    shadow_b_second = shadow_b_first;
-    shadow_b_first = {rate_sel, permit};
-    #0.5;
-    if (running_b === 1'b1 && shadow_b_second === 2'b01 && !visible_b_valid) begin
+    early_b_second = early_b_first;
+    early_b_first = (sample_before > 0.0) ? request_past : {rate_sel, permit};
+    if (sample_after > 0.0) begin
+      #(sample_after);
+    end
+    late_b_second = late_b_first;
+    late_b_first = {rate_sel, permit};
+    #(PERIOD_B / 4.0 - sample_after);
+    if (running_b === 1'b1 && (early_b_second === 2'b01 || late_b_second === 2'b01) && !visible_b_sure) begin
       visible_b = edge_time;
       visible_b_valid = 1'b1;
+      visible_b_sure = early_b_second === 2'b01 && late_b_second === 2'b01;
     end
   end
 
   always @(posedge running_a) begin
     visible_a_valid = 1'b0;
+    visible_a_sure = 1'b0;
   end
 
   always @(posedge running_b) begin
     visible_b_valid = 1'b0;
+    visible_b_sure = 1'b0;
   end
+
+  // clock latency
+  // clk_out follows its source through the gates, so edges at clk_out are compared with
+  // the source's edges by way of the latency that each source shows at clk_out. Without
+  // delays it is 0.
+  realtime rise_a = 0.0;
+  realtime rise_b = 0.0;
+  real latency[2] = '{0.0, 0.0};
+
+  always @(posedge clk_a) begin
+    rise_a = $realtime;
+  end
+
+  always @(posedge clk_b) begin
+    rise_b = $realtime;
+  end
+
+  function automatic real latency_of(source_t source);
+    return latency[source == SOURCE_B];
+  endfunction
 
   // pulses at clk_out
   // Every high pulse must be a whole high phase of clk_a or clk_b, which also names
@@ -244,7 +322,7 @@ module clock_switch_tb;
     if (missed > since) begin
       since = missed;
     end
-    incoming = (last_rise - since) / period_of(to);
+    incoming = (last_rise - latency_of(to) - since) / period_of(to);
     handovers++;
     handover_rise = last_rise;
     if (incoming > worst_dead_start) begin
@@ -257,6 +335,8 @@ module clock_switch_tb;
     dead_handover = 1'b0;
     visible_a_valid = 1'b0;
     visible_b_valid = 1'b0;
+    visible_a_sure = 1'b0;
+    visible_b_sure = 1'b0;
   endtask
 
   task automatic measure_handover(source_t from, source_t to);
@@ -273,8 +353,8 @@ module clock_switch_tb;
     if (!seen) begin
       fail($sformatf("handover %s to %s without a visible request", name_of(from), name_of(to)));
     end else begin
-      outgoing = (last_fall - visible) / period_of(from);
-      incoming = (last_rise - last_fall) / period_of(to);
+      outgoing = (last_fall - latency_of(from) - visible) / period_of(from);
+      incoming = (last_rise - latency_of(to) - last_fall + latency_of(from)) / period_of(to);
       handovers++;
       handover_rise = last_rise;
       if (outgoing > worst_outgoing) begin
@@ -292,8 +372,10 @@ module clock_switch_tb;
     end
     if (from == SOURCE_A) begin
       visible_a_valid = 1'b0;
+      visible_a_sure = 1'b0;
     end else begin
       visible_b_valid = 1'b0;
+      visible_b_sure = 1'b0;
     end
   endtask
 
@@ -304,7 +386,7 @@ module clock_switch_tb;
       if (low < min_low) begin
         min_low = low;
       end
-      if (low < MIN_PULSE) begin
+      if (low < min_pulse) begin
         fail($sformatf("low pulse of %0.4f ns", low));
       end
       if (core_rst_n !== 1'b1) begin
@@ -331,17 +413,26 @@ module clock_switch_tb;
       if (high < min_high) begin
         min_high = high;
       end
-      if (high < MIN_PULSE) begin
+      if (high < min_pulse) begin
         fail($sformatf("high pulse of %0.4f ns", high));
       end
-      if (high > PERIOD_A / 2.0 - TOLERANCE && high < PERIOD_A / 2.0 + TOLERANCE) begin
+      if (high > PERIOD_A / 2.0 - pulse_tolerance && high < PERIOD_A / 2.0 + pulse_tolerance) begin
         source = SOURCE_A;
-      end else if (high > PERIOD_B / 2.0 - TOLERANCE && high < PERIOD_B / 2.0 + TOLERANCE) begin
+      end else if (high > PERIOD_B / 2.0 - pulse_tolerance && high < PERIOD_B / 2.0 + pulse_tolerance) begin
         source = SOURCE_B;
       end else begin
         source = SOURCE_NONE;
-        if (high >= MIN_PULSE) begin
+        if (high >= min_pulse) begin
           fail($sformatf("high pulse of %0.4f ns is no half period", high));
+        end
+      end
+      if (source != SOURCE_NONE) begin
+        latency[source == SOURCE_B] = last_rise - ((source == SOURCE_B) ? rise_b : rise_a);
+        if (high < high_range[source == SOURCE_B][0]) begin
+          high_range[source == SOURCE_B][0] = high;
+        end
+        if (high > high_range[source == SOURCE_B][1]) begin
+          high_range[source == SOURCE_B][1] = high;
         end
       end
       if (source != SOURCE_NONE && source == last_source) begin
@@ -386,6 +477,14 @@ module clock_switch_tb;
     if (monitor_on && core_low_time >= 0.0 && $realtime - core_low_time < PERIOD_A) begin
       fail($sformatf("core_rst_n low for only %0.3f ns", $realtime - core_low_time));
     end
+  end
+
+  // With real delays a reset pulse shorter than +min_reset=NS can die in the buffers of
+  // rst_core_n, so shorter pulses are widened to it.
+  real min_reset = 0.0;
+
+  initial begin
+    void'($value$plusargs("min_reset=%f", min_reset));
   end
 
   // stimulus helpers
@@ -449,7 +548,7 @@ module clock_switch_tb;
         fail("clk_out high as core_rst_n fell");
       end
       if (core_low_last_fall > start) begin
-        stop_cycles = (core_low_last_fall - start) / period_of(core_low_source);
+        stop_cycles = (core_low_last_fall - latency_of(core_low_source) - start) / period_of(core_low_source);
         delay = core_low_time - core_low_last_fall;
         if (stop_cycles > worst_reset_stop) begin
           worst_reset_stop = stop_cycles;
@@ -474,6 +573,8 @@ module clock_switch_tb;
     last_source = SOURCE_NONE;
     visible_a_valid = 1'b0;
     visible_b_valid = 1'b0;
+    visible_a_sure = 1'b0;
+    visible_b_sure = 1'b0;
   endtask
 
   // first clk_out pulse after a given time, from a clock that runs alone
@@ -485,7 +586,7 @@ module clock_switch_tb;
     if (last_rise <= since) begin
       fail($sformatf("clk_out did not start on %s within %0.0f cycles", name_of(source), DEAD_START_LIMIT));
     end else begin
-      cycles = (last_rise - since) / period_of(source);
+      cycles = (last_rise - latency_of(source) - since) / period_of(source);
       if (cycles > worst_dead_start) begin
         worst_dead_start = cycles;
       end
@@ -653,6 +754,9 @@ module clock_switch_tb;
     for (int index = 0; index < RESET_CASES; index++) begin
       rate_after = 1'($urandom_range(0, 1));
       width = (index % 4 == 0) ? $urandom_range(300, 12000) / 1000.0 : $urandom_range(12000, 150000) / 1000.0;
+      if (width < min_reset) begin
+        width = min_reset;
+      end
       case (index % 3)
         0: begin
           begin_case($sformatf("reset %0d on A, %0.3f ns", index, width));
@@ -694,8 +798,9 @@ module clock_switch_tb;
     #200.0;
     if (!visible_a_valid) begin
       fail("A never saw the request");
-    end else if ((last_fall - visible_a) / PERIOD_A > HANDOVER_LIMIT) begin
-      fail($sformatf("A stopped %0.2f cycles after the request", (last_fall - visible_a) / PERIOD_A));
+    end else if ((last_fall - latency_of(SOURCE_A) - visible_a) / PERIOD_A > HANDOVER_LIMIT) begin
+      fail($sformatf("A stopped %0.2f cycles after the request",
+                     (last_fall - latency_of(SOURCE_A) - visible_a) / PERIOD_A));
     end
     expect_stopped(2000.0);
     end_case();
@@ -772,7 +877,11 @@ module clock_switch_tb;
     // summary
     $display("clock switch: %0d cases, %0d handovers, %0d clk_out pulses checked", cases_passed + cases_failed,
              handovers, pulses);
-    $display("shortest high pulse %0.4f ns, shortest low pulse %0.4f ns, limit %0.4f ns", min_high, min_low, MIN_PULSE);
+    $display("shortest high pulse %0.4f ns, shortest low pulse %0.4f ns, limit %0.4f ns", min_high, min_low, min_pulse);
+    $display("high pulses from A %0.4f to %0.4f ns, from B %0.4f to %0.4f ns, tolerance %0.4f ns", high_range[0][0],
+             high_range[0][1], high_range[1][0], high_range[1][1], pulse_tolerance);
+    $display("latency to clk_out from A %0.4f ns, from B %0.4f ns, inputs sampled %0.3f ns before to %0.3f ns after",
+             latency[0], latency[1], sample_before, sample_after);
     $display("worst handover: outgoing %0.2f cycles, incoming %0.2f cycles, limit %0.0f + %0.0f", worst_outgoing,
              worst_incoming, HANDOVER_LIMIT, HANDOVER_LIMIT);
     $display("rate_sel to the first pulse of the new clock: at most %0.1f ns, reversals swept from 0.3 to %0.1f ns",
