@@ -22,12 +22,13 @@ source flow/cts_gates.tcl
 source flow/cts_tree.tcl
 source flow/cts_balance.tcl
 
-# Memory delays, at the slow and the fast corner
+# Memory delays, at the slow and the fast corner. With 0.03 ns in hand here, two memories
+# came 0.009 and 0.001 ns short at the fast corner once routed (trial r5c), so 0.06 is kept.
 source flow/memory_delays.tcl
 foreach head $memory_heads { dict set rung [$head getName] 0 }
 for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
-  set cells [lengthen_tails $memory_heads 0.03]
+  set cells [lengthen_tails $memory_heads 0.06]
   puts "memory delay round $round: [llength $cells] cells in longer tails"
 }
 global_connect

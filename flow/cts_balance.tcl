@@ -1,38 +1,12 @@
 # Balance at the slow corner. Sparse parts of the die are reached sooner, so each leaf
 # driver whose registers are clocked well ahead of the latest gets a delay cell in front,
-# the slowest that does not overtake the latest. The heads of memories with read registers
+# the slowest that does not overtake the latest. The feeds of memories with read registers
 # are left out, since their own tails clock them later. A head whose port is only written
 # is balanced as a register is.
-# The stream's output registers are clocked early_lead ahead of the rest by a branch that
-# gets fewer delay cells, since their clock-to-output time counts against the output budget
-# of rate A. In route-4 two balance cells clocked err_valid 0.47 ns later and it missed
-# that budget by 0.245 ns. The lead also counts in the skew of clk_core, so it is kept small.
-set early_lead 0.2
 set_propagated_clock [all_clocks]
 proc is_read_head { inst } {
-  return [dict exists $::read_centres [$inst getName]]
+  return [expr { [dict exists $::read_centres [$inst getName]] || [string match *_delay_feed [$inst getName]] }]
 }
-proc drives_port_register { cell } {
-  foreach output [$cell getITerms] {
-    if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } { continue }
-    foreach term [[$output getNet] getITerms] {
-      if { [$term isInputSignal] && [[$term getInst] getName] in $::port_registers } { return 1 }
-    }
-  }
-  return 0
-}
-set early_cells {}
-set early_drivers {}
-foreach driver $leaf_drivers {
-  foreach term [[[$driver findITerm X] getNet] getITerms] {
-    set inst [$term getInst]
-    if { [$term isInputSignal] && [drives_port_register $inst] } {
-      lappend early_cells [$inst getName]
-      lappend early_drivers [$driver getName]
-    }
-  }
-}
-puts "early branch: [llength [lsort -unique $early_cells]] cells under [llength [lsort -unique $early_drivers]] leaf drivers"
 set delays { sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 }
 proc register_arrival { driver } {
@@ -57,10 +31,9 @@ for { set round 0 } { $round < 2 } { incr round } {
   set added 0
   foreach driver $leaf_drivers time $times {
     if { $time eq "" } { continue }
-    set target [expr { [$driver getName] in $early_drivers ? $latest - $early_lead : $latest }]
     set cell ""
     foreach { master delay } $delays {
-      if { $target - $time > $delay } { set cell $master }
+      if { $latest - $time > $delay } { set cell $master }
     }
     if { $cell eq "" } { continue }
     set input [lindex [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"] 0]
@@ -89,10 +62,9 @@ foreach cell $last_cells {
 set latest [tcl::mathfunc::max {*}$times]
 set added 0
 foreach cell $last_cells time $times {
-  set target [expr { [$cell getName] in $early_cells ? $latest - $early_lead : $latest }]
   set master ""
   foreach { candidate delay } $delays {
-    if { $target - $time > $delay } { set master $candidate }
+    if { $latest - $time > $delay } { set master $candidate }
   }
   if { $master eq "" } { continue }
   set clock_pin [lindex [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == input && (name == CLK || name == A)"] 0]

@@ -90,16 +90,13 @@ foreach port [get_ports -filter "direction == output" { dif_sel* err_data* err_v
 }
 
 # The registers behind the stream's outputs take the strongest size of their kind, since
-# their clock-to-output time counts against the output budget of rate A. The balance
-# clocks them early, so they are kept in port_registers.
-set port_registers {}
+# their clock-to-output time counts against the output budget of rate A.
 foreach port [get_ports -filter "direction == output" { err_data* err_valid }] {
   set net [[$block findBTerm [get_name $port]] getNet]
   while { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     if { [[$driver getMaster] isSequential] } {
-      lappend port_registers [$driver getName]
       set strongest [[ord::get_db] findMaster [regsub {_[0-9]+$} $master _4]]
       if { $strongest ne "NULL" && $strongest ne [$driver getMaster] } { $driver swapMaster $strongest }
       break

@@ -63,7 +63,7 @@ foreach term $memory_pins {
   set macro [[$term getInst] getBBox]
   set y [expr { [$pin yMin] - [$macro yMin] < $dbu ? [$macro yMin] - 4 * $dbu : [$macro yMax] + $dbu }]
   set name "[[$term getInst] getName]_[[$term getMTerm] getName]_delay"
-  tree_cell sky130_fd_sc_hd__clkbuf_2 $name [list [list $term 0 0]] $root_net \
+  tree_cell sky130_fd_sc_hd__clkbuf_4 $name [list [list $term 0 0]] $root_net \
     [expr { [$pin xMin] / double($dbu) }] [expr { $y / double($dbu) }]
   lappend memory_heads [$block findInst $name]
 }
@@ -117,14 +117,17 @@ proc h_tree { sinks x0 y0 x1 y1 depth name } {
   return $inputs
 }
 
-# Each memory's head stands among the registers that take its read data, at their centre,
-# and shares a leaf driver with the nearest of them, so that the memory and those registers
-# share the tree down to the last level and variation on the tree moves them alike. The head
-# drives the wire to the memory, with the tail beside the memory's pin. By the memory's own
+# Each memory's clock is fed from among the registers that take its read data: a feed
+# buffer at their centre shares a leaf driver with the nearest of them, so that the memory
+# and those registers share the tree down to the last level and variation on the tree moves
+# them alike. The feed drives the wire to the head at the memory's pin. By the memory's own
 # pin, a head came under another quadrant's branch, and the 5% of variation on the branches
 # that the two did not share cost the read paths up to 0.37 ns at the slow corner. With the
-# head at the pin and its wire on a shared leaf net, every register there was clocked 0.45
-# ns later, so the head now takes the long wire itself.
+# head's long wire on a shared leaf net, every register there was clocked 0.45 ns later.
+# A memory more than feed_reach from its read registers keeps its head in the tree by its
+# own pin, and its tail gives the margin: over 1.4 mm, a chain of feeds clocked the register
+# port's reads of the idle bank about 1 ns after their registers, 0.055 ns past the half
+# cycle they have (trial r5d), and one clkbuf_16 over 1.9 mm gave a 1.72 ns edge (r5c).
 set read_centres {}
 foreach head $memory_heads {
   regexp {^(.*)_clk([01])_delay$} [$head getName] -> macro port
@@ -139,31 +142,24 @@ foreach head $memory_heads {
   dict set read_centres [$head getName] [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
     [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
 }
+
+set feed_reach 800.0
+set fed 0
 dict for { name centre } $read_centres {
   set head [$block findInst $name]
   lassign $centre x y
-  foreach term [$head getITerms] {
-    if { [$term isOutputSignal] } {
-      foreach load [[$term getNet] getITerms] {
-        if { [$load isInputSignal] } { set pin [$load getBBox] }
-      }
-    }
-  }
-  set distance [expr { (abs([$pin xMin] - $x) + abs([$pin yMin] - $y)) / double($dbu) }]
-  $head swapMaster [[ord::get_db] findMaster [expr { $distance > 800 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8" }]]
-  $head setLocation $x $y
+  lassign [$head getLocation] head_x head_y
+  if { (abs($head_x - $x) + abs($head_y - $y)) / double($dbu) > $feed_reach } { continue }
+  tree_cell sky130_fd_sc_hd__clkbuf_16 ${name}_feed [list [list [$head findITerm A] 0 0]] $root_net \
+    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]
+  incr fed
 }
-puts "memory heads placed among their read registers: [dict size $read_centres]"
+puts "memories fed from among their read registers: $fed of [dict size $read_centres]"
 
 set sinks [lmap term [$root_net getITerms] {
   if { [$term isOutputSignal] } { continue }
-  set name [[$term getInst] getName]
-  if { [dict exists $read_centres $name] } {
-    list $term {*}[dict get $read_centres $name]
-  } else {
-    set box [[$term getInst] getBBox]
-    list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  }
+  set box [[$term getInst] getBBox]
+  list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }]
 set top [h_tree $sinks [$core xMin] [$core yMin] [$core xMax] [$core yMax] 0 clk_core_tree]
 

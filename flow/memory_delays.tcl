@@ -122,11 +122,13 @@ proc lengthen_tails { heads guard } {
     }
 
     # The read data leaves on the falling edge and meets its register half a cycle later, so
-    # a tail grows only as far as the setup slack of those paths at the slow corner pays for.
+    # a tail grows only as far as the setup slack of those paths at the slow corner pays for,
+    # with 0.15 ns kept back. With 0.02, a read into the register port's read registers
+    # ended 0.053 ns short at sign-off, which read it 0.06 ns slower than the flow (trial r5c).
     set current [dict get $::rung $name]
     set read [lindex [find_timing_paths -through [get_pins $macro/dout$port*] -path_delay max \
       -corner slow -sort_by_slack] 0]
-    set room [expr { $read eq "" ? 1.0 : [$read slack] * 1e9 - 0.02 }]
+    set room [expr { $read eq "" ? 1.0 : [$read slack] * 1e9 - 0.15 }]
     while { $index > $current && [lindex $::tails [expr { 3 * $index + 1 }]]
       - [lindex $::tails [expr { 3 * $current + 1 }]] > $room } {
       incr index -1

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set_routing_layers -signal met1-met4 -clock met3-met4
+source flow/pin_access.tcl
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if { [info exists ::env(LAYOUT_SETTINGS)] } { source $::env(LAYOUT_SETTINGS) }
