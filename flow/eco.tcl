@@ -102,12 +102,17 @@ repair_timing -hold -hold_margin 0.05
 # setup slack in rate_a at the slow corner leaves room for it. Hold repair in shift
 # itself put 2 to 4 ns of delay cells on the ready input's fan-out and cost rate_a 1.5 ns of
 # setup at the slow corner.
-set port_delays { sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44 sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
+set port_delays { sky130_fd_sc_hd__clkbuf_1 0.065 0.20 sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
 set setup_slack {}
 foreach port [get_ports { smp_* err_ready }] {
   set path [lindex [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack] 0]
   dict set setup_slack [get_name $port] [expr { $path eq "" ? 1.0 : [$path slack] * 1e9 }]
+}
+set end_slack {}
+foreach end [get_fanout -from [get_ports err_ready] -endpoints_only] {
+  set path [lindex [find_timing_paths -to $end -path_delay max -corner slow -sort_by_slack] 0]
+  lappend end_slack [list $end [expr { $path eq "" ? 1.0 : [$path slack] * 1e9 }]]
 }
 unset_case_analysis [get_ports { clk_scan scan_in* }]
 read_sdc constraints/shift.sdc
@@ -141,6 +146,34 @@ foreach port [get_ports { smp_* err_ready }] {
   lappend delayed [insert_buffer -load_pins $sinks -buffer_cell $master -buffer_name [get_name $port]_shift_delay \
     -net_name [get_name $port]_shift_delay_net]
   puts [format "ECO: %s short by %.3f ns in shift, %s added" [get_name $port] $short $master]
+}
+
+# Where a port has no room as a whole, each of its fan-out's endpoints that is short in
+# shift gets a delay cell in front of it, where that endpoint's own setup slack in rate_a
+# leaves room. The ready input's worst path in rate_a already carries the functional
+# modes' hold delays, so in one trial (r5e) the port had 0.29 ns of room for the 0.21 ns
+# at ff that shift needs, while most of its endpoints had more. One endpoint short by
+# 0.062 ns had no room for the smallest delay cell, so a plain clkbuf_1 comes first.
+set index 0
+foreach entry $end_slack {
+  lassign $entry end slack
+  set path [lindex [find_timing_paths -to $end -path_delay min -corner fast -sort_by_slack] 0]
+  if { $path eq "" } { continue }
+  set short [expr { 0.05 - [$path slack] * 1e9 }]
+  if { $short <= 0.0 } { continue }
+  set room [expr { $slack - 0.1 }]
+  set master ""
+  foreach { candidate delay slow } $port_delays {
+    if { $master eq "" && $delay >= $short && $slow <= $room } { set master $candidate }
+  }
+  if { $master eq "" } {
+    puts [format "ECO: %s short by %.3f ns in shift, no room in rate_a" [get_full_name $end] $short]
+    continue
+  }
+  incr index
+  lappend delayed [insert_buffer -load_pins $end -buffer_cell $master -buffer_name shift_delay_$index \
+    -net_name shift_delay_${index}_net]
+  puts [format "ECO: %s short by %.3f ns in shift, %s added" [get_full_name $end] $short $master]
 }
 if { [llength $delayed] > 0 } { set_dont_touch $delayed }
 unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
