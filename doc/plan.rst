@@ -239,6 +239,16 @@ outgoing one stopped. The target is locked from the start of a handover until th
 side runs, so a reversal waits for the next handover. A scan mux after the switch takes
 clk_scan when ``scan_mode`` is high, and another does the same for clk_reg.
 
+Each side also watches the other clock through a beat flop that toggles on every edge of
+that clock. A side that sees no beat for eight of its own edges counts the other clock as
+stopped. It then holds the other side's gate enable cleared, which is safe because that
+clock stopped low and its gate's latch is open, and it takes clk_core over without the
+token when RATE_SEL selects it. So clk_core starts on either sample clock alone, and a
+handover away from a clock that stopped completes within 16 incoming cycles. The pin
+``rst_core_n`` resets every flop that the other side reads, so a side whose clock never ran
+is never read as unknown. The interface specification gives the bounds in its section
+Clock start and stop.
+
 The core drives the permit. When RATE_SEL (synchronized into clk_core) differs from the
 running rate, the core marks the current frame bad, closes the stream (``err_valid`` low,
 ``err_ready`` ignored) and then raises permit. When the new clock runs and matches
@@ -284,6 +294,13 @@ Ports and pins
 There are 188 signal pins. Clocks, samples and ``dif_sel`` (39 pins) are on the west edge
 below the keep-out, the error stream (34 pins) on the east edge, and the register port,
 resets and scan (115 pins) on the south edge. Pins are on met2 and met3.
+
+clk_a, clk_b and clk_scan face the channel of memory column 1 nearest the middle of the
+west edge, where the clk_core tree starts. The register port sits at the southwest corner:
+clk_reg at the foot of the west edge, the port's 79 pins at the west end of the south edge,
+and the register side of ``mpt_regs`` in a placement region between them. The port's
+inputs have no minimum input delay, so each needs hold delay as long as clk_reg's insertion
+at ff, and a short clk_reg tree keeps that small.
 
 Floorplan
 ---------
