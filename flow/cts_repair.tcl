@@ -25,6 +25,15 @@ set_propagated_clock [all_clocks]
 set_false_path -hold -from [get_ports err_ready]
 repair_timing -hold -hold_margin 0.1
 unset_path_exceptions -hold -from [get_ports err_ready]
+
+# The scan inputs then get a second pass with more in hand. Their first flops stand up to
+# 0.9 mm from their pins, and with 0.1 ns at ss and ff six of them were 0.09 ns short at tt
+# at sign-off (trial r5g), a corner that the flow does not load. Shift runs at 20 MHz, so
+# the delay costs nothing.
+set functional_inputs [get_ports -filter "direction == input" { smp_* err_ready reg_* }]
+set_false_path -hold -from $functional_inputs
+repair_timing -hold -hold_margin 0.25
+unset_path_exceptions -hold -from $functional_inputs
 unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
 read_sdc constraints/common.sdc
 read_sdc constraints/rate_a.sdc

@@ -86,12 +86,13 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "ECO: [llength $diodes] antenna diodes"
 
-# Repair, with setup 0.1 ns in hand as in the routing stage, and the scan ports' trees freed
-# of their case analysis as in the clock tree stage. The cells that stand as they were are
-# locked, so that legalization moves only new and resized ones.
-unset_case_analysis [get_ports { scan_en scan_mode }]
+# Repair, with setup 0.1 ns in hand as in the routing stage, and the scan ports' nets freed
+# of their case analysis as in the clock tree stage. Held so, the wire from scan_in[12] to
+# its chain's first flop kept a 1.19 ns edge at sign-off (trial r5g). The cells that stand
+# as they were are locked, so that legalization moves only new and resized ones.
+unset_case_analysis [get_ports { scan_en scan_mode scan_in* }]
 repair_design
-set_case_analysis 0 [get_ports { scan_en scan_mode }]
+set_case_analysis 0 [get_ports { scan_en scan_mode scan_in* }]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 
@@ -102,8 +103,8 @@ repair_timing -hold -hold_margin 0.05
 # setup slack in rate_a at the slow corner leaves room for it. Hold repair in shift
 # itself put 2 to 4 ns of delay cells on the ready input's fan-out and cost rate_a 1.5 ns of
 # setup at the slow corner.
-set port_delays { sky130_fd_sc_hd__clkbuf_1 0.065 0.20 sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
+set port_delays { sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44 sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
 set setup_slack {}
 foreach port [get_ports { smp_* err_ready }] {
   set path [lindex [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack] 0]
@@ -153,7 +154,10 @@ foreach port [get_ports { smp_* err_ready }] {
 # leaves room. The ready input's worst path in rate_a already carries the functional
 # modes' hold delays, so in one trial (r5e) the port had 0.29 ns of room for the 0.21 ns
 # at ff that shift needs, while most of its endpoints had more. One endpoint short by
-# 0.062 ns had no room for the smallest delay cell, so a plain clkbuf_1 comes first.
+# 0.062 ns had no room for the smallest delay cell, so a plain clkbuf_1 comes first here.
+# At a port it drives the whole fan-out, and there it gave smp_valid a 0.79 ns edge and
+# the sample inputs too little delay at sign-off (trial r5g), so the ports keep the list.
+set end_delays [concat { sky130_fd_sc_hd__clkbuf_1 0.065 0.20 } $port_delays]
 set index 0
 foreach entry $end_slack {
   lassign $entry end slack
@@ -163,7 +167,7 @@ foreach entry $end_slack {
   if { $short <= 0.0 } { continue }
   set room [expr { $slack - 0.1 }]
   set master ""
-  foreach { candidate delay slow } $port_delays {
+  foreach { candidate delay slow } $end_delays {
     if { $master eq "" && $delay >= $short && $slow <= $room } { set master $candidate }
   }
   if { $master eq "" } {
