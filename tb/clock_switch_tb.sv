@@ -26,6 +26,7 @@ module clock_switch_tb;
   localparam real DEAD_OFFSET_FIRST = -88.5;
   localparam real DEAD_OFFSET_STEP = 9.0;
   localparam real LATE_START_WINDOW = 600.0;
+  localparam real WAITING_START_LIMIT = 8.0;
 
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
@@ -167,6 +168,7 @@ module clock_switch_tb;
   real worst_reset_delay = 0.0;
   real worst_switch_time = 0.0;
   real worst_dead_start = 0.0;
+  real worst_waiting_start = 0.0;
   realtime handover_rise = 0.0;
   bit dead_handover = 1'b0;
   realtime dead_request = 0.0;
@@ -635,6 +637,35 @@ module clock_switch_tb;
     end
   endtask
 
+  // clk_out stopped on a selected clock that starts now
+  task automatic expect_waiting_start(source_t source);
+    realtime first_edge;
+    real cycles;
+    if (source == SOURCE_A) begin
+      clk_a_alive = 1'b1;
+      @(posedge clk_a);
+    end else begin
+      clk_b_alive = 1'b1;
+      @(posedge clk_b);
+    end
+    first_edge = $realtime;
+    while (last_rise <= first_edge && $realtime < first_edge + (WAITING_START_LIMIT + 2.0) * period_of(source)) begin
+      #0.1;
+    end
+    if (last_rise <= first_edge) begin
+      fail($sformatf("clk_out did not start on %s within %0.0f cycles of its first edge", name_of(source),
+                     WAITING_START_LIMIT));
+    end else begin
+      cycles = (last_rise - latency_of(source) - first_edge) / period_of(source);
+      if (cycles > worst_waiting_start) begin
+        worst_waiting_start = cycles;
+      end
+      if (cycles > WAITING_START_LIMIT) begin
+        fail($sformatf("clk_out started on %s %0.2f cycles after its first edge", name_of(source), cycles));
+      end
+    end
+  endtask
+
   // clk_out must stay low for a while
   task automatic expect_stopped(real time_span);
     int pulses_before;
@@ -874,6 +905,50 @@ module clock_switch_tb;
       end
     end
 
+    // A switch to a clock that has not run since the last core reset, once the other side
+    // has run alone, stops clk_out without a core reset. clk_out then waits for that clock.
+    for (int direction = 0; direction < 2; direction++) begin
+      dead = direction ? SOURCE_B : SOURCE_A;
+      live = direction ? SOURCE_A : SOURCE_B;
+      home = (live == SOURCE_B);
+      begin_case($sformatf("reset with clk_%s stopped, on %s", direction ? "b" : "a", name_of(live)));
+      if (rate_sel != home) begin
+        rate_sel = home;
+        expect_rate(home);
+      end
+      wait_ps(1, 20000);
+      stop_clock(dead);
+      #200.0;
+      pulse_reset(50.0, home, 1'b1);
+      expect_rate(home);
+      end_case();
+
+      begin_case($sformatf("switch to clk_%s stopped since the reset", direction ? "b" : "a"));
+      wait_ps(1, 20000);
+      rate_sel = !home;
+      change_time = $realtime;
+      #200.0;
+      if (!(live == SOURCE_A ? visible_a_valid : visible_b_valid)) begin
+        fail($sformatf("%s never saw the request", name_of(live)));
+      end else if ((last_fall - latency_of(live) - (live == SOURCE_A ? visible_a : visible_b)) / period_of(live) >
+                   HANDOVER_LIMIT) begin
+        fail($sformatf("%s stopped %0.2f cycles after the request", name_of(live),
+                       (last_fall - latency_of(live) - (live == SOURCE_A ? visible_a : visible_b)) / period_of(live)));
+      end
+      expect_stopped(1000.0);
+      if (core_low_time > change_time || core_rst_n !== 1'b1) begin
+        fail($sformatf("core reset while clk_out waits for clk_%s", direction ? "b" : "a"));
+      end
+      last_source = SOURCE_NONE;
+      wait_ps(1, 30000);
+      expect_waiting_start(dead);
+      expect_rate(!home);
+      if (core_low_time > change_time) begin
+        fail($sformatf("core reset when clk_%s started", direction ? "b" : "a"));
+      end
+      end_case();
+    end
+
     // summary
     $display("clock switch: %0d cases, %0d handovers, %0d clk_out pulses checked", cases_passed + cases_failed,
              handovers, pulses);
@@ -891,6 +966,8 @@ module clock_switch_tb;
     $display("power-up %s, worst start of the live clock with the other one stopped %0.2f cycles (limit %0.0f)",
              dead_clock == "" ? "with both clocks" : {"with clk_", dead_clock, " held low"}, worst_dead_start,
              DEAD_START_LIMIT);
+    $display("worst start of a selected clock that was stopped %0.2f cycles after its first edge (limit %0.0f)",
+             worst_waiting_start, WAITING_START_LIMIT);
     if (cases_failed != 0) begin
       $error("clock switch test failed");
     end

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Survivors of the sign-off's mutant check, each proved equivalent or killed again by a unit
-# testbench: tests/mutants/run.sh. MUTANT_PATCHES names another folder of patches.
+# Survivors of the sign-off's mutant check, each proved equivalent or killed again by a unit or
+# block testbench: tests/mutants/run.sh. MUTANT_PATCHES names another folder of patches.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -68,10 +68,28 @@ killed_by() {
   fi
 }
 
+# killed_by_switch NAME CHECK: the clock switch testbench fails on the mutated copy with the
+# message CHECK
+killed_by_switch() {
+  local name=$1 check=$2 start=$SECONDS
+  if ! mutate "$name"; then
+    result "$name" FAIL "patch does not apply: $(head -n 1 "$work/$name/patch.log")"
+    return
+  fi
+  TEST_BUILD=$work/$name/build "$work/$name/tb/run_clock_switch.sh" verilator 1 > "$work/$name/switch.log" 2>&1
+  if [ $? -ne 0 ] && grep -qF ": $check" "$work/$name/switch.log"; then
+    result "$name" pass "killed by clock_switch_tb, check '$check', $((SECONDS - start)) s"
+  else
+    result "$name" FAIL "not killed by clock_switch_tb at check '$check'"
+    sed 's/^/    /' "$work/$name/switch.log" | tail -n 5
+  fi
+}
+
 prove weight_sum_high_addend_load mpt_weight_sum clock=clk reset=rst_n
 prove accumulate_im0_rw_en mpt_accumulate clock=clk reset=rst_n held=scan_en \
   model=tests/mutants/sram_read_model.sv box=sram_storage
 killed_by capture_sample_valid_reset sequencer "core reset"
+killed_by_switch clock_switch_waived_a "core reset while clk_out waits for clk_a"
 
 # Equivalent only while the processor holds reg_addr through a request, which the checker
 # can't assume, and no test that keeps that rule kills it
