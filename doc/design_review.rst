@@ -33,8 +33,8 @@ First review
        parallel to the met4 straps, so no via lands and it floats.
      - high
      - Only R0, MX, MY and R180. Columns are 480 um wide with at least 80 um between macros.
-     - ``scripts/check_floorplan.py`` in CI (macro orientation), and signoff's macros and
-       grid checks on the routed database (open until the first route).
+     - ``scripts/check_floorplan.py`` in CI (macro orientation), and the sign-off's macros
+       and grid checks, which passed on the routed database of route-5.
    * - R3
      - A toggle handshake reset on one side replays an old access or answers a new one with
        stale data.
@@ -99,8 +99,10 @@ First review
      - high
      - A designed root path and spine within 3.6 ns, clock gates at branch points, and an
        own script measuring insertion and skew in both rates.
-     - ``scripts/check_clock_tree.tcl`` (``make check-clocks``) on every routed database.
-       Still missed in route-1: 4.33 ns and 0.73 ns at ss, listed in signoff/pending.
+     - ``scripts/check_clock_tree.tcl`` (``make check-clocks``) on every routed database,
+       and the output budget in the sign-off. In route-5 the outputs meet their budget,
+       and insertion and skew are still missed (4.35 ns and 0.94 ns at ss, set by the
+       memories' offsets), listed in signoff/pending.
    * - R12
      - The cells limit of 180,000 is twice the estimate, so a much larger synthesis would
        pass it and need about 7.9 mm2.
@@ -130,8 +132,9 @@ Second review
      - Each read register's clock must arrive no later than its macro's, by the register's
        hold time plus OCV and uncertainty. The tree is built that way and checked by
        script at both corners.
-     - ``scripts/check_clock_tree.tcl`` at ss and ff. In route-1 every memory met its margin
-       at ss, and u_acc_im1 missed by 0.011 ns at ff, listed in signoff/pending.
+     - ``scripts/check_clock_tree.tcl`` at ss and ff. In trial r5d every memory met its
+       margin at both corners. In route-5 the register port's reads of u_acc_im1,
+       u_acc_pw0 and u_acc_re1 miss (worst -0.184 ns at ss), listed in signoff/pending.
    * - S2
      - Words left in the stream at a disable, or a finished dwell still in the pipeline,
        came out after the next enable and swapped the axes from there on.
@@ -174,5 +177,7 @@ Second review
        A side that finds the other clock stopped clears that side's enable, which is safe
        while that clock is low, and takes the clock over when RATE_SEL selects it.
      - ``tb/clock_switch_tb.sv`` (power-up with either clock held low, and each clock
-       stopped while its side runs) on the RTL, and bench run ``oneclock``. The run on the
-       switch's gates (``make switch-netlist``) is open until the next layout.
+       stopped while its side runs) on the RTL and, by ``make switch-netlist``, on the
+       routed netlist without delays, where it passes, and with the routed delays at ss and
+       ff, where a few dead-clock cases fail (listed in signoff/pending); bench run
+       ``oneclock``.

@@ -52,24 +52,41 @@ at rate A, 4.5 ns and 0.5 ns at rate B, output delay 2.9 ns at rate A and 3.5 ns
 The register port is timed against clk_reg at its pin, with 10 ns on inputs and outputs.
 Every port is specified with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load.
 
-Pins are on met2 and met3: clocks, samples and ``dif_sel`` on the west edge below the
-keep-out, the error stream on the east edge, the register port, resets and scan on the
-south edge. The northwest corner (20% of the width by 25% of the height) is kept free for
-the sample-clock PLL on every layer.
+The pins are on met2 (south edge) and met3 (west and east edges), as the LEF abstract of
+the hand-off views gives them:
+
+=========== ===== =====================================================================
+Edge        Pins  Signals
+=========== ===== =====================================================================
+west        39    clk_a, clk_b, clk_scan near the middle of the edge, clk_reg at its
+                  foot, the samples and ``dif_sel``, all below the keep-out
+east        34    ``err_data``, ``err_valid``, ``err_ready``
+south       115   the register port at the west end, then the resets, ``scan_mode``,
+                  ``scan_en`` and the 16 scan chains' pairs along the free stretches
+                  between the memory columns
+=========== ===== =====================================================================
+
+The northwest corner (617.4 x 516.6 um, 20% of the width by 25% of the height) is kept
+free for the sample-clock PLL on every layer, the grid included.
 
 Power
 -----
 
-The block is fed over its met5 straps (VDD and VSS). Its static IR drop must stay within
-3% of the supply on each rail with 10 mW per memory. In a hierarchy this 3% is shared
-with the levels above, because their drops add, so the parent's grid must leave the block
-its share.
+The block is fed over its met5 straps (VDD and VSS), which the LEF abstract shows as
+supply pins, and the chip's grid must connect to every strap. Its static IR drop must stay
+within 3% of the supply on each rail with 10 mW per memory. In a hierarchy this 3% is
+shared with the levels above, because their drops add, so the parent's grid must leave the
+block its share. The sign-off of route-5 measured the block's own drop with every met5 pin
+fed, which is a best case for a grid that reaches the straps only at some points.
 
 Scan
 ----
 
 With ``scan_mode`` high, clk_scan clocks every scanned flop, both resets act straight from
-their pins, and ``scan_en`` selects shift. There are 16 chains from ``scan_in[i]`` to
+their pins, and ``scan_en`` selects shift. To shift, hold ``scan_mode`` and ``scan_en``
+high, drive each ``scan_in[i]`` after the falling edge of clk_scan (20 MHz at most) and
+take ``scan_out[i]`` before the next rising edge. A load takes as many clk_scan cycles as
+the longest chain has flops. There are 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``: 15 on the clk_core tree (1,121 to 1,127 flops) and one of 256 on the
 clk_reg tree. The clock switch's own flops are not scanned. ``scan_out`` is 0 while
 ``scan_mode`` is low.
@@ -81,3 +98,36 @@ Memory contents are undefined after power-up. Software loads COEF0, COEF1 and BI
 the register port, writes the configuration, and then sets EN. EN takes effect only once
 the core holds the configuration written before it, so the first dwell always uses it.
 Words start with azimuth after every start, and alternate strictly from there.
+
+Timing models and hand-off views
+--------------------------------
+
+``make views`` writes the hand-off views into ``build/mpt_top/handoff`` from the routed
+database: the GDS, the LEF abstract, the routed netlist with and without supply pins, the
+parasitics at ss, tt and ff, the constraints of each mode and a Liberty timing model for
+rate_a, rate_b and shift at ss, tt and ff. Each model was written in a session with one
+corner's libraries, from the mode's constraints without the driving cell, so the chip
+level times its own drivers. The models hold the ports' arcs and checks, the clock tree's
+delay, the minimum period and pulse widths, with the constraints' derates inside. They
+leave out the paths between the block's own registers, clock uncertainty except in the
+minimum period, exceptions given with ``-to`` or ``-through`` (so such paths can read
+tighter than in sign-off), ports held by case analysis, crosstalk and power. The memories
+have a typical Liberty view only, so every model is an estimate.
+
+Known limits
+------------
+
+The block is not signed off. Each open item stands in signoff/pending with its figure, and
+the README's status and release note list them with the run that gave each. The ones that
+touch integration are these.
+
+* clk_core's insertion and skew exceed the specification's 4.0 ns and 0.6 ns, set by the
+  memories' clock offsets. Port budgets and internal timing are met regardless, since the
+  sign-off times the real tree.
+* With the routed delays, the clock switch's test finds that a core reset arriving during a
+  handover can leave both sides running for a moment and can give ``core_rst_n`` a pulse
+  of 0.16 to 2.7 ns, and that ``core_rst_n`` is unknown for about 120 ns at a power-up with
+  one clock dead. Keep ``rst_core_n`` low for longer than a handover (eight cycles of the
+  slower clock) and do not change RATE_SEL while asserting it.
+* A clock that stops high is not handled.
+* Power (about 480 mW) and IR drop rest on the memories' typical view and are estimates.

@@ -399,18 +399,56 @@ clock gates at branch points, and leaf buffers          0.6 ns
 total                                                   3.6 ns
 ======================================================= ========
 
+As built, the root is the clock switch's two latch gates, a NAND of their inverted outputs
+(an OR's falling edge is twice as slow as its rising one) and the scan mux, a mux2_8, all
+fixed beside the clock pins. Two clkinv_16 cells there drive the spine to the middle of
+the die. From there an H-tree of three levels (buf_16, clkinv_16, buf_16) splits the core
+into quadrants twice, each cell driving at most four of the next, and the last level's
+cells stand among groups of at most twelve sinks within 150 um. Those sinks are copies of
+the units' clock gates, one for each group of ten registers within 50 um, leaf buffers for
+free registers, and the memories' feeds. A balance step then puts delay cells in front of
+the leaf drivers and last cells that are clocked well ahead of the latest.
+
 A macro's read data is valid only until just after the rising edge that follows the read,
 and static timing launches it from the falling edge, so its hold check shows about half a
 cycle of margin and misses the real hazard. The read register's clock must therefore arrive
-no later than its macro's clock, by at least the register's hold time plus OCV and
-uncertainty. The tree is built that way and a script checks it at both corners.
+no later than its macro's, by at least the register's hold time, the hold uncertainty and
+5% of both clock paths below the point they share. Each memory's clock is therefore fed
+from a buffer among its read registers that shares their leaf driver, so that the shared
+part reaches the last level, and a tail of inverters beside the memory's pin adds what the
+fast corner still asks for. A memory more than 800 um from its read registers (the
+register port's reads of four accumulator banks and of the bin table) joins the tree at its
+own pin instead, since a feed over that distance clocked those reads past their half cycle.
+Our own script checks every margin at ss and ff.
+
+The measured figures are those of route-5 at ss, from ``make check-clocks``:
+
+================================= ======== =======================================================
+Part of the path                  Budget   Measured
+================================= ======== =======================================================
+pin to the scan mux's output      1.2 ns   1.089 ns (rate_a), 1.105 ns (rate_b)
+spine and tree levels             1.8 ns   2.119 ns at the latest sink, 1.941 at the earliest
+gates, leaf cells, feeds, tails   0.6 ns   1.121 ns at the latest sink (a memory's tail), 0.356 at the earliest
+insertion, every sink             4.0 ns   4.329 ns (rate_a), 4.345 ns (rate_b), at u_acc_re0's clk0
+skew, every sink                  0.6 ns   0.943 ns in both rates
+================================= ======== =======================================================
+
+The root meets its budget. The first level of the tree is slower than planned, because its
+cells at the middle of the die drive 1.3 mm of wire to the quadrants' centres with the
+spine's 0.6 ns edge at their input, and the memories' feeds and tails then set both the
+insertion and the skew, which stay open (runs/trials-5.rst). The read margins of the
+register port's reads of u_acc_im1, u_acc_pw0 and u_acc_re1 also stay open in route-5
+(worst -0.184 ns at ss): those memories join the tree at their pins, and their tails may
+not grow past the setup that their half-cycle read path across the die leaves.
 
 Timing budgets at the ports
 ---------------------------
 
 With pin timing, an output register at the east edge needs insertion plus clock-to-Q plus
 the output buffer within 8.333 - 2.9 - 0.25 = 5.18 ns in rate_a, which 3.6 + 0.75 + 0.37 =
-4.72 ns meets. In rate_b the budget is 10.0 - 3.5 - 0.30 = 6.2 ns.
+4.72 ns meets. In rate_b the budget is 10.0 - 3.5 - 0.30 = 6.2 ns. The registers behind
+the stream's and ``dif_sel``'s outputs are moved beside their pins after placement, since
+placement once left ``err_valid``'s register 1.2 mm from its pin.
 
 On the input side the 0.5 ns minimum input delay against about 2.0 ns of insertion at ff
 needs about 1.6 ns of delay on each sample input, which the 3.75 ns setup budget absorbs:

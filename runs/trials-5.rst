@@ -1,11 +1,11 @@
-Trials r5a to r5f: clock tree, output budget, register port and pin access
-=========================================================================
+Trials r5a to r5g: clock tree, output budget, register port and pin access
+==========================================================================
 
-Six trial layouts led from route-4 to the layout of route-5. Each ran the committed stages
+Seven trial layouts led from route-4 to the layout of route-5. Each ran the committed stages
 from the floorplan or the clock tree through the ECO at six threads, in a build folder of
-its own, and each was judged by the flow's own timing at both corners, the clock tree
-check (``scripts/check_clock_tree.tcl``) and, for r5c and r5e, the sign-off command's slack,
-electrical and clock checks. None was recorded by the sign-off command, and none ran DRC.
+its own, and each was judged by the flow's own timing at both corners, the routing gate,
+the clock tree check (``scripts/check_clock_tree.tcl``) and, for r5c and r5g, the sign-off
+command's slack, electrical and clock checks. None was recorded by the sign-off command, and none ran DRC.
 The clock tree's targets are the specification's: insertion within 4.0 ns and skew within
 0.6 ns at every sink of clk_core, memories included.
 
@@ -14,16 +14,19 @@ Trial       Change against the one before                             Flow    Fl
                                                                       WNS     hold    (ss)     (ss)
 =========== ========================================================= ======= ======= ======== =======
 route-4     the first full pass                                       -0.240  +0.099  4.437    1.158
-r5a         scan mux mux2_8; read margins count variation below the  -0.319  +0.102  4.283    0.855
-            shared point only; an early branch for the stream's
-            output registers
+r5a         scan mux mux2_8; read margins count variation below       -0.319  +0.102  4.283    0.855
+            the shared point only; an early branch for the
+            stream's output registers
 r5b         memory heads share a leaf driver with their read          -0.136  +0.101  4.278    0.923
             registers; register port at the southwest corner
 r5c         stream's output registers beside their pins               +0.005  +0.101  4.323    0.864
 r5d         new clock switch RTL; feed chains with repeaters; no      -0.055  +0.102  4.533    1.150
             early branch
 r5e         feeds only within 800 um; pin access obstructions         +0.094  +0.100  not run  not run
-r5f         the ECO delays err_ready's endpoints for shift hold       see route-5
+r5f         the ECO delays err_ready's endpoints for shift hold       +0.095  +0.100  not run  not run
+r5g         a clkbuf_1 first in the ECO's delay cells                 +0.094  +0.100  not run  not run
+route-5     scan inputs' hold with 0.25 ns in hand; the ECO's repair  +0.087  +0.136  4.345    0.943
+            frees scan_in; ports keep the delay cells
 =========== ========================================================= ======= ======= ======== =======
 
 Flow WNS is setup in rate_a at ss after the ECO, and hold is the worst at ff, both in ns
@@ -114,3 +117,17 @@ ff. The ECO gives a short input one delay cell at its pin where its setup in rat
 room, but err_ready's worst path in rate_a already carries the functional modes' hold
 delays and left 0.29 ns, less than the smallest cell's 0.44 ns at ss. The ECO now delays
 each short endpoint of the ready input on its own where that endpoint's own setup allows.
+
+r5f's gate then left one endpoint 0.02 ns short, which had no room for the smallest delay
+cell, so r5g put a plain clkbuf_1 first in the list. Sign-off's slack and electrical
+checks on r5g found three faults, which route-5 mends:
+
+* A clkbuf_1 at a port drives the whole fan-out: smp_valid's had a 0.79 ns edge, and the
+  sample inputs were 0.052 ns short of shift hold at ff (23 endpoints). Ports keep the
+  delay cells, and the clkbuf_1 serves single endpoints only.
+* The wire from scan_in[12] to its chain's first flop had a 1.19 ns edge (15 pins over
+  0.75 ns): rate_a holds scan_in by case analysis, and the ECO's repair skipped those nets.
+  It now lifts the case for its repair_design.
+* Shift hold at tt was 0.088 ns short at six first flops of chains, at a corner the flow
+  does not load. The scan inputs get a second hold pass in the clock tree stage with
+  0.25 ns in hand.
