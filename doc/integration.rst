@@ -76,8 +76,10 @@ The block is fed over its met5 straps (VDD and VSS), which the LEF abstract show
 supply pins, and the chip's grid must connect to every strap. Its static IR drop must stay
 within 3% of the supply on each rail with 10 mW per memory. In a hierarchy this 3% is
 shared with the levels above, because their drops add, so the parent's grid must leave the
-block its share. The sign-off of route-5 measured the block's own drop with every met5 pin
-fed, which is a best case for a grid that reaches the straps only at some points.
+block its share. The sign-off of route-4 measured the block's own drop as 0.08% with every
+met5 pin fed, which is a best case for a grid that reaches the straps only at some points,
+and an estimate, since the memories have a typical view only. In route-5 the IR drop run
+did not complete (runs/route-5.rst).
 
 Scan
 ----

@@ -13,13 +13,24 @@ route-1.rst     af51748  sign-off      -0.315   -4.919   -3.078    not kept  12 
 route-1.rst     af51748  sign-off      -0.093   not kept -3.234    not kept  12 (deck) 6.379
 route-3.rst     09e09e3  sign-off      -0.187   not kept -0.118    none      23 (deck) 6.379
 route-4.rst     79ad7a6  sign-off      -0.245   -2.349   +0.099    none      10 (deck) 6.379
+trials-5.rst    c2640df  ECO (r5a)     -0.319   -7.206   +0.102    none      0 router  6.379
+trials-5.rst    0981f26  ECO (r5b)     -0.136   -0.924   +0.101    none      0 router  6.379
+trials-5.rst    0981f26  ECO (r5c)     +0.005   0.000    +0.101    none      0 router  6.379
+trials-5.rst    07ef7be  ECO (r5d)     -0.055   -0.088   +0.102    none      0 router  6.379
+trials-5.rst    9e25cd2  ECO (r5e)     +0.094   0.000    +0.100    none      0 router  6.379
+trials-5.rst    15c51c9  ECO (r5g)     +0.094   0.000    +0.100    none      0 router  6.379
+route-5.rst     c8e9456  sign-off      +0.080   0.000    -0.053    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
 its record describes: setup in rate_a at ss, and the worst hold, which is in shift at ss.
 The router's own check found no violation; the 12 markers are the KLayout deck's.
 In route-4 WNS and TNS are the sign-off command's on the output budget of rate A, its one
-setup miss, and hold is its worst hold slack over all modes and corners.
+setup miss, and hold is its worst hold slack over all modes and corners. The trials' figures
+are the flow's own after the ECO (setup in rate_a at ss, hold at ff); their commits are
+those the trials were built from, with the flow changes that the next commit made. In
+route-5 the slack figures are the sign-off command's: setup passes everywhere, and the worst
+hold is in shift at ff.
 
 RTL freeze
 ----------

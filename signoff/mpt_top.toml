@@ -99,15 +99,14 @@ from = ["u_clock_switch.u_side_a.other_waived", "u_clock_switch.u_side_b.other_w
 reason = "a side that has run with the other clock stopped stops the core reset from waiting on the other side's reset; it joins core_rst_n as the sides' reset synchronizers do, and the core reset synchronizer releases it on clk_core"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable", "u_clock_switch.u_side_b.u_reset_sync.q"]
-to = ["u_core_reset.second"]
-reason = "the core reset is the OR of both sides' gate enables with their local resets, so it falls only once both clocks are stopped; each side's local reset is released two of its edges after its own enable has fallen, so the OR's inputs never change together, and the core reset synchronizer releases it on clk_core; the crossing is seen from the side that does not clock clk_core in the mode; the switch's test with routed delays finds short pulses when a reset meets a handover, listed in signoff/pending"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable"]
 reason = "which side runs, read by the sequencer through a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable", "u_clock_switch.u_side_b.u_reset_sync.q"]
+reason = "the core reset is the OR of both sides' gate enables with their local resets, so it falls only once both clocks are stopped; each side's local reset is released two of its edges after its own enable has fallen, so the OR's inputs never change together, and the core reset synchronizer releases it on clk_core; the crossing is seen from the side that does not clock clk_core in the mode; the switch's test with routed delays finds short pulses when a reset meets a handover, listed in signoff/pending"
 
 [[crossing]]
 scheme = "reset"
