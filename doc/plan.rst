@@ -302,6 +302,14 @@ and the register side of ``mpt_regs`` in a placement region between them. The po
 inputs have no minimum input delay, so each needs hold delay as long as clk_reg's insertion
 at ff, and a short clk_reg tree keeps that small.
 
+In shift every input is timed from 0 ns after clk_scan at its pin, 0.5 ns earlier than the
+sample inputs and ``err_ready`` in the rate modes, so their paths need more hold delay at ff
+in shift than the rate modes' repair gives them. The ECO stage adds it path by path. Each
+short path gets a delay cell in front of the pin nearest its endpoint whose rate_a setup
+slack at ss has room for the cell. At the stream's head registers that is usually the
+select pin behind the data pin, which had 1.37 ns of room where the data pin had 0.17 ns
+(route-5). The cell drives that one pin, so it never carries a port's whole fan-out.
+
 Floorplan
 ---------
 

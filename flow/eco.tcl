@@ -75,7 +75,7 @@ foreach line [split [read $report] "\n"] {
       set edge [$inst getBBox]
       set y [expr { $y - [$edge yMin] < [$edge yMax] - $y ? [$edge yMin] - 4 * [$block getDbUnitsPerMicron] : [$edge yMax] + [$block getDbUnitsPerMicron] }]
     }
-    set diode [odb::dbInst_create $block $diode_master "[$net getName]_antenna[llength $diodes]"]
+    set diode [odb::dbInst_create $block $diode_master "[regsub -all {[][]} [$net getName] _]_antenna[llength $diodes]"]
     [$diode findITerm DIODE] connect $net
     $diode setLocation [$box xMin] $y
     $diode setPlacementStatus PLACED
@@ -96,94 +96,91 @@ set_case_analysis 0 [get_ports { scan_en scan_mode scan_in* }]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 
-# Hold in shift at the sample and ready inputs. Shift times every input from 0 ns after
-# clk_scan at its pin, 0.5 ns less than the functional modes, and the repairs above see
-# rate_a alone, so they can leave such a path short at the fast corner. A port that is short
-# gets one delay cell behind the first cell on its pin, kept from later repairs, where its
-# setup slack in rate_a at the slow corner leaves room for it. Hold repair in shift
-# itself put 2 to 4 ns of delay cells on the ready input's fan-out and cost rate_a 1.5 ns of
-# setup at the slow corner.
-set port_delays { sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44 sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
-set setup_slack {}
-foreach port [get_ports { smp_* err_ready }] {
-  set path [lindex [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack] 0]
-  dict set setup_slack [get_name $port] [expr { $path eq "" ? 1.0 : [$path slack] * 1e9 }]
-}
-set end_slack {}
-foreach end [get_fanout -from [get_ports err_ready] -endpoints_only] {
-  set path [lindex [find_timing_paths -to $end -path_delay max -corner slow -sort_by_slack] 0]
-  lappend end_slack [list $end [expr { $path eq "" ? 1.0 : [$path slack] * 1e9 }]]
-}
-unset_case_analysis [get_ports { clk_scan scan_in* }]
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-set delayed {}
-foreach port [get_ports { smp_* err_ready }] {
-  set path [lindex [find_timing_paths -from $port -path_delay min -corner fast -sort_by_slack] 0]
-  if { $path eq "" } { continue }
-  set short [expr { 0.05 - [$path slack] * 1e9 }]
-  if { $short <= 0.0 } { continue }
-  set master ""
-  set room [expr { [dict get $setup_slack [get_name $port]] - 0.1 }]
-  foreach { candidate delay slow } $port_delays {
-    if { $master eq "" && $delay >= $short && $slow <= $room } { set master $candidate }
+# Hold in shift at the input ports. Shift times every input from 0 ns after clk_scan at its
+# pin, 0.5 ns less than the functional modes, and the repairs above see rate_a alone, so
+# they can leave such a path short at the fast corner. Each short path gets a delay cell
+# in front of the pin nearest its endpoint whose setup slack in rate_a at the slow corner
+# leaves room for the cell, and the cell drives that pin alone. At the stream's head
+# registers the data pin itself had 0.17 ns of room and the select pin behind it 1.37 ns
+# (route-5). Delay cells at the ports drove their whole fan-out, which broke the slew limit
+# at smp_valid, and hold repair in shift itself put 2 to 4 ns of delay cells on the ready
+# input's fan-out. Sign-off read these paths up to 0.075 ns worse than the flow, hence the
+# margin of 0.15 ns.
+proc use_mode { mode } {
+  if { $mode eq "shift" } {
+    unset_case_analysis [get_ports { clk_scan scan_in* }]
+  } else {
+    unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
+    read_sdc constraints/common.sdc
   }
-  foreach { candidate delay slow } $port_delays {
-    if { $master eq "" && $slow <= $room } { set largest $candidate }
-  }
-  if { $master eq "" && [info exists largest] } { set master $largest }
-  unset -nocomplain largest
-  if { $master eq "" } {
-    puts [format "ECO: %s short by %.3f ns in shift, no room in rate_a" [get_name $port] $short]
-    continue
-  }
-  set output [get_nets -of_objects $port]
-  set loads [get_pins -of_objects $output -filter "direction == input"]
-  if { [llength $loads] == 1 } {
-    set output [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
-  }
-  set sinks [get_pins -of_objects $output -filter "direction == input"]
-  lappend delayed [insert_buffer -load_pins $sinks -buffer_cell $master -buffer_name [get_name $port]_shift_delay \
-    -net_name [get_name $port]_shift_delay_net]
-  puts [format "ECO: %s short by %.3f ns in shift, %s added" [get_name $port] $short $master]
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
 }
 
-# Where a port has no room as a whole, each of its fan-out's endpoints that is short in
-# shift gets a delay cell in front of it, where that endpoint's own setup slack in rate_a
-# leaves room. The ready input's worst path in rate_a already carries the functional
-# modes' hold delays, so in one trial (r5e) the port had 0.29 ns of room for the 0.21 ns
-# at ff that shift needs, while most of its endpoints had more. One endpoint short by
-# 0.062 ns had no room for the smallest delay cell, so a plain clkbuf_1 comes first here.
-# At a port it drives the whole fan-out, and there it gave smp_valid a 0.79 ns edge and
-# the sample inputs too little delay at sign-off (trial r5g), so the ports keep the list.
-set end_delays [concat { sky130_fd_sc_hd__clkbuf_1 0.065 0.20 } $port_delays]
-set index 0
-foreach entry $end_slack {
-  lassign $entry end slack
-  set path [lindex [find_timing_paths -to $end -path_delay min -corner fast -sort_by_slack] 0]
-  if { $path eq "" } { continue }
-  set short [expr { 0.05 - [$path slack] * 1e9 }]
-  if { $short <= 0.0 } { continue }
-  set room [expr { $slack - 0.1 }]
-  set master ""
-  foreach { candidate delay slow } $end_delays {
-    if { $master eq "" && $delay >= $short && $slow <= $room } { set master $candidate }
+set shift_delays { sky130_fd_sc_hd__clkbuf_1 0.065 0.20 sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
+set delayed {}
+for { set round 0 } { $round < 3 } { incr round } {
+  use_mode shift
+  set short_paths {}
+  foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.15] {
+    if { [get_ports -quiet [get_full_name [$end startpoint]]] eq "" } { continue }
+    set pins {}
+    foreach pin [[$end path] pins] {
+      if { [get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne "" } {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend short_paths [list [get_full_name [$end endpoint]] [expr { 0.15 - [$end slack] * 1e9 }] $pins]
   }
-  if { $master eq "" } {
-    puts [format "ECO: %s short by %.3f ns in shift, no room in rate_a" [get_full_name $end] $short]
-    continue
+  if { [llength $short_paths] == 0 } { break }
+
+  use_mode rate_a
+  set chosen {}
+  foreach entry $short_paths {
+    lassign $entry end short pins
+    set best ""
+    set best_room -1.0
+    foreach pin $pins {
+      set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow -sort_by_slack] 0]
+      set room [expr { $path eq "" ? 2.0 : [$path slack] * 1e9 - 0.1 }]
+      if { $room > $best_room } {
+        set best $pin
+        set best_room $room
+      }
+      set master ""
+      foreach { candidate fast slow } $shift_delays {
+        if { $master eq "" && $fast >= $short && $slow <= $room } { set master $candidate }
+      }
+      if { $master ne "" } { break }
+    }
+
+    # With no pin that has room for the whole delay, the pin with the most room gets the
+    # largest cell that fits, and the next round looks again.
+    if { $master eq "" } {
+      set pin $best
+      foreach { candidate fast slow } $shift_delays {
+        if { $slow <= $best_room } { set master $candidate }
+      }
+    }
+    if { $master eq "" } {
+      puts [format "ECO: %s short by %.3f ns in shift, no room in rate_a" $end $short]
+      continue
+    }
+    if { ![dict exists $chosen $pin] } {
+      dict set chosen $pin $master
+      puts [format "ECO: %s short by %.3f ns in shift, %s at %s" $end $short $master $pin]
+    }
   }
-  incr index
-  lappend delayed [insert_buffer -load_pins $end -buffer_cell $master -buffer_name shift_delay_$index \
-    -net_name shift_delay_${index}_net]
-  puts [format "ECO: %s short by %.3f ns in shift, %s added" [get_full_name $end] $short $master]
+  dict for { pin master } $chosen {
+    lappend delayed [insert_buffer -load_pins [get_pins $pin] -buffer_cell $master \
+      -buffer_name shift_delay_[llength $delayed] -net_name shift_delay_[llength $delayed]_net]
+  }
+  puts "ECO: round $round, [dict size $chosen] shift delay cells"
 }
 if { [llength $delayed] > 0 } { set_dont_touch $delayed }
-unset_case_analysis [get_ports { clk_reg scan_mode scan_en }]
-read_sdc constraints/common.sdc
-read_sdc constraints/rate_a.sdc
-set_propagated_clock [all_clocks]
+use_mode rate_a
 
 set changed {}
 foreach inst [$block getInsts] {
