@@ -237,6 +237,12 @@ test-units:
 test-switch:
 	tb/run_clock_switch.sh sim 1
 
+# The switch's test with every asynchronous reset delayed at random by up to 6 ns, as the
+# layout's reset nets arrive apart, over ten seeds. It runs outside CI, in make signoff.
+.PHONY: switch-skew
+switch-skew:
+	tb/run_clock_switch.sh skew 1
+
 test-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
@@ -318,7 +324,7 @@ switch-netlist: $(CHECK_NETLIST) $(BUILD)/netlists/eco.v $(SWITCH_SDF)
 
 # The whole sign-off, outside CI: every stage to GDS, the sign-off command with its record
 # in runs/, and every own check, each run even when one before it fails
-OWN_CHECKS = check check-route check-clocks scan-sim xcheck switch-netlist equivalence
+OWN_CHECKS = check check-route check-clocks scan-sim xcheck switch-skew switch-netlist equivalence
 .PHONY: signoff
 signoff: gds
 	status=0; \

@@ -31,6 +31,8 @@ module mpt_clock_switch (
   logic waived_b;
   logic side_a_rst_n;
   logic side_b_rst_n;
+  logic side_a_held_n;
+  logic side_b_held_n;
   logic gated_a;
   logic gated_b;
 
@@ -49,6 +51,7 @@ module mpt_clock_switch (
     .stopped       (stopped_a),
     .found         (found_a),
     .side_rst_n    (side_a_rst_n),
+    .side_held_n   (side_a_held_n),
     .enable        (enable_a),
     .token         (token_a),
     .beat          (beat_a),
@@ -72,6 +75,7 @@ module mpt_clock_switch (
     .stopped       (stopped_b),
     .found         (found_b),
     .side_rst_n    (side_b_rst_n),
+    .side_held_n   (side_b_held_n),
     .enable        (enable_b),
     .token         (token_b),
     .beat          (beat_b),
@@ -98,10 +102,11 @@ module mpt_clock_switch (
   assign clk_out = gated_a | gated_b;
 
   // core reset
-  // Each side reset is released two edges after its own enable has fallen, so the inputs of
-  // this OR never change together and core_rst_n can't pulse. A side found stopped is waived
-  // once the other side has run.
-  assign core_rst_n = ((side_a_rst_n || waived_a) && (side_b_rst_n || waived_b))
+  // Each side holds the core reset off until two of its edges after its enable was blocked,
+  // so no enable rises once the core reset has fallen. Each side reset is released two edges
+  // after its own enable has fallen, so the inputs of this OR never change together and
+  // core_rst_n can't pulse. A side found stopped is waived once the other side has run.
+  assign core_rst_n = ((side_a_held_n || waived_a) && (side_b_held_n || waived_b))
                       || enable_a || enable_b;
 
   assign running_a = enable_a;

@@ -16,6 +16,7 @@ module mpt_clock_switch_side #(
   input  logic stopped,
   input  logic found,
   output logic side_rst_n,
+  output logic side_held_n,
   output logic enable,
   output logic token,
   output logic beat,
@@ -34,6 +35,9 @@ module mpt_clock_switch_side #(
   logic other_heard;
   logic [3:0] quiet;
   logic watch_rst_n;
+  logic state_rst_n;
+  logic release_clear;
+  logic held;
   logic found_rise;
   logic found_fall;
   logic other_running;
@@ -47,14 +51,34 @@ module mpt_clock_switch_side #(
   logic start;
 
   // local reset
-  // Release waits until the enable has been seen low, so every reset pulse, however
-  // short, stops this side at least two edges before the side leaves reset.
+  // Release waits until the enable and held have been seen low, so every reset pulse,
+  // however short, stops this side and holds the core reset for at least two edges before
+  // the side leaves reset.
   mpt_clock_switch_sync u_reset_sync (
     .clk   (clk),
     .rst_n (rst_core_n),
-    .d     (side_rst_n || !enable),
+    .d     (side_rst_n || !(enable || held)),
     .q     (side_rst_n)
   );
+
+  // Decisions are blocked first: the local reset clears released, which holds the enable's
+  // input low, and the token and the synchronizers are cleared only once released is low.
+  // So a falling edge near the reset sees either the state from before it or a blocked
+  // enable, never a mix of cleared and uncleared flops, whatever the skew of the reset
+  // nets. The pin reaches them only through the local reset, which stretches a short pulse.
+  assign state_rst_n = side_rst_n || released;
+
+  // The enable can still rise at the edge that meets the clear of released, so this side
+  // lets the core reset fall only two edges after released has fallen, once the enable
+  // is low for good.
+  mpt_clock_switch_sync u_hold_sync (
+    .clk   (clk),
+    .rst_n (!stopped),
+    .d     (released),
+    .q     (held)
+  );
+
+  assign side_held_n = side_rst_n || held;
 
   // requests and the other side
   // The other side counts as running from reset until its enable has been seen low,
@@ -64,7 +88,7 @@ module mpt_clock_switch_side #(
     .RESET_VALUE (4'b0010)
   ) u_sync (
     .clk   (clk),
-    .rst_n (side_rst_n),
+    .rst_n (state_rst_n),
     .d     ({rate_sel, permit, other_enable, other_token}),
     .q     ({rate_seen, permit_seen, other_enable_seen, other_token_seen})
   );
@@ -89,6 +113,9 @@ module mpt_clock_switch_side #(
   // A running beat stands still for at most two of our edges, and a stop of our own adds
   // two edges of old samples, so eight edges mean a stopped clock. After a takeover the count
   // holds from eight to eleven, so that the other side sees our token before it may start.
+  // The pin clears this count directly, so that it restarts at the pin's release. A partial
+  // clear can only make the other side look running, which blocks a decision, or move a
+  // count of eight on, when the other enable is already cleared.
   assign other_beat_moved = other_beat_seen != other_beat_last;
   assign watch_rst_n = rst_core_n && !found;
 
@@ -148,8 +175,8 @@ module mpt_clock_switch_side #(
   // The home side holds the token after reset and starts or passes it on as rate_sel
   // says, without waiting for permit.
   if (HOME) begin : g_home
-    always_ff @(negedge clk or negedge side_rst_n) begin
-      if (!side_rst_n) begin
+    always_ff @(negedge clk or negedge state_rst_n) begin
+      if (!state_rst_n) begin
         deciding <= 1'b1;
       end else if (owner && !other_running) begin
         deciding <= 1'b0;
@@ -169,12 +196,20 @@ module mpt_clock_switch_side #(
   // edge that closes the gate's latch. The other side clears both flops at once, but only
   // once our clock has stopped low and left the latch open, and released then takes the
   // release of that clear like the first stage of a synchronizer.
-  always_ff @(negedge clk or posedge stopped) begin
-    if (stopped) begin
+  assign release_clear = stopped || !side_rst_n;
+
+  always_ff @(negedge clk or posedge release_clear) begin
+    if (release_clear) begin
       released <= 1'b0;
-      enable <= 1'b0;
     end else begin
       released <= side_rst_n;
+    end
+  end
+
+  always_ff @(negedge clk or posedge stopped) begin
+    if (stopped) begin
+      enable <= 1'b0;
+    end else begin
       enable <= released && (start || (enable && !handover));
     end
   end
@@ -193,9 +228,9 @@ module mpt_clock_switch_side #(
   end
 
   // token toggle
-  // The pin resets the token, so that a side never clocked still shows a known token.
-  always_ff @(negedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The local reset clears the token, so that a side never clocked still shows a known token.
+  always_ff @(negedge clk or negedge state_rst_n) begin
+    if (!state_rst_n) begin
       token <= 1'b0;
     end else if (handover || pass || takeover) begin
       token <= !token;

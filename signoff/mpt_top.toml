@@ -86,7 +86,7 @@ reason = "each side's beat toggles on every falling edge of its clock, and the o
 [[crossing]]
 scheme = "other"
 from = ["u_clock_switch.u_side_a.quiet[3]", "u_clock_switch.u_side_b.quiet[3]"]
-reason = "a side that has found the other clock stopped clears that side's enable and release flops asynchronously; it rises only after eight of its own edges without a beat from the other clock, so the cleared flops' clock is stopped low and their gate's latch is open, and it falls only after the other clock's beat has moved again, which the release flop then takes as the first stage of a synchronizer"
+reason = "a side that has found the other clock stopped clears that side's enable, release and hold flops asynchronously; it rises only after eight of its own edges without a beat from the other clock, so the cleared flops' clock is stopped low and their gate's latch is open, and it falls only after the other clock's beat has moved again, which the release flop then takes as the first stage of a synchronizer"
 
 [[crossing]]
 scheme = "other"
