@@ -13,12 +13,9 @@ set_case_analysis 0 [get_ports clk_scan]
 # Scan data is held low outside test, and the low scan enable keeps it from every flop.
 set_case_analysis 0 [get_ports scan_in*]
 
-# Rate A: the switch is held on clk_a, so clk_core is clk_a at every sink.
-set_case_analysis 1 [get_pins u_clock_switch.u_gate_a.u_cell/GATE]
-# Rate A: the B side of the switch is held stopped.
-set_case_analysis 0 [get_pins u_clock_switch.u_gate_b.u_cell/GATE]
-# The timer does not carry a constant through the gate's latch, so without this clk_b would
-# reach every clk_core register too. The stopped gate's output is held low as well.
+# Rate A: the B side's gate output is held low, so clk_core is clk_a at every sink.
+# The gate enables stay free. A constant on an enable holds the whole net, and with it the
+# core reset's inputs and the running level that the sequencer synchronizes.
 set_case_analysis 0 [get_pins u_clock_switch.u_gate_b.u_cell/GCLK]
 
 # Samples and stream ready, against clk_a at its pin

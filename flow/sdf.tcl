@@ -10,10 +10,8 @@ read_sdc constraints/common.sdc
 read_sdc constraints/rate_a.sdc
 set_propagated_clock [all_clocks]
 
-# Rate A holds the gate pins of the clock switch constant, which leaves the B side without
-# delays. The gate-level test runs both clocks, so those pins are released here.
-unset_case_analysis [get_pins u_clock_switch.u_gate_a.u_cell/GATE]
-unset_case_analysis [get_pins u_clock_switch.u_gate_b.u_cell/GATE]
+# Rate A holds the B side's gate output low, which leaves the B side's clock path without
+# delays. The gate-level test runs both clocks, so that pin is released here.
 unset_case_analysis [get_pins u_clock_switch.u_gate_b.u_cell/GCLK]
 
 read_spef $::env(SDF_SPEF)
