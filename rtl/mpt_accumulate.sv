@@ -315,8 +315,11 @@ module mpt_accumulate #(
   logic [7:0] request_bin;
   logic       request_issue;
   logic       reading;
+  logic       loaded;
   logic       reading_set;
   logic [1:0] reading_field;
+  logic       bank_loading [6];
+  logic [31:0] bank_word [6];
 
   assign request_issue = request_pending;
   assign bank_read_addr = request_bin;
@@ -332,6 +335,7 @@ module mpt_accumulate #(
     if (!rst_n) begin
       request_pending <= 1'b0;
       reading <= 1'b0;
+      loaded <= 1'b0;
       bank_done <= 1'b0;
     end else begin
       if (bank_req) begin
@@ -340,7 +344,8 @@ module mpt_accumulate #(
         request_pending <= 1'b0;
       end
       reading <= request_issue;
-      bank_done <= reading;
+      loaded <= reading;
+      bank_done <= loaded;
     end
   end
 
@@ -355,13 +360,25 @@ module mpt_accumulate #(
     end
   end
 
+  // Each bank's read word is taken by a register of its own beside the bank. The read data is
+  // lost at the bank's next rising edge, and one register for all six stood too far from
+  // some of them for its clock to be matched to every bank's.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 6; index++) begin
+      bank_loading[index] <= bank_read[index];
+      if (bank_loading[index]) begin
+        bank_word[index] <= bank_data[index];
+      end
+    end
+  end
+
   // field 3 is not a memory and reads 0
   always_ff @(posedge clk) begin
-    if (reading) begin
+    if (loaded) begin
       case (reading_field)
-        2'd0: bank_rdata <= reading_set ? bank_data[1] : bank_data[0];
-        2'd1: bank_rdata <= reading_set ? bank_data[3] : bank_data[2];
-        2'd2: bank_rdata <= reading_set ? bank_data[5] : bank_data[4];
+        2'd0: bank_rdata <= reading_set ? bank_word[1] : bank_word[0];
+        2'd1: bank_rdata <= reading_set ? bank_word[3] : bank_word[2];
+        2'd2: bank_rdata <= reading_set ? bank_word[5] : bank_word[4];
         default: bank_rdata <= '0;
       endcase
     end
