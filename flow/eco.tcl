@@ -105,7 +105,9 @@ repair_timing -hold -hold_margin 0.05
 # (route-5). Delay cells at the ports drove their whole fan-out, which broke the slew limit
 # at smp_valid, and hold repair in shift itself put 2 to 4 ns of delay cells on the ready
 # input's fan-out. Sign-off read these paths up to 0.075 ns worse than the flow, hence the
-# margin of 0.15 ns.
+# margin of 0.15 ns. Each cell goes in before the next path is looked at, so that paths
+# which share a pin see the cells already added, and the slow delays in the table are the
+# routed cells' delays rounded up (trial t6e).
 proc use_mode { mode } {
   if { $mode eq "shift" } {
     unset_case_analysis [get_ports { clk_scan scan_in* }]
@@ -117,10 +119,10 @@ proc use_mode { mode } {
   set_propagated_clock [all_clocks]
 }
 
-set shift_delays { sky130_fd_sc_hd__clkbuf_1 0.065 0.20 sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.44
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 0.91 }
+set shift_delays { sky130_fd_sc_hd__clkbuf_1 0.065 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 0.50
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.15 0.75 sky130_fd_sc_hd__clkdlybuf4s50_1 0.23 1.05 }
 set delayed {}
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 4 } { incr round } {
   use_mode shift
   set short_paths {}
   foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
@@ -128,8 +130,9 @@ for { set round 0 } { $round < 3 } { incr round } {
     if { [get_ports -quiet [get_full_name [$end startpoint]]] eq "" } { continue }
     set pins {}
     foreach pin [[$end path] pins] {
-      if { [get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne "" } {
-        lappend pins [get_full_name $pin]
+      set name [get_full_name $pin]
+      if { [get_property $pin direction] eq "input" && [get_ports -quiet $name] eq "" } {
+        lappend pins $name
       }
     }
     lappend short_paths [list [get_full_name [$end endpoint]] [expr { 0.15 - [$end slack] * 1e9 }] $pins]
@@ -168,14 +171,11 @@ for { set round 0 } { $round < 3 } { incr round } {
       puts [format "ECO: %s short by %.3f ns in shift, no room in rate_a" $end $short]
       continue
     }
-    if { ![dict exists $chosen $pin] } {
-      dict set chosen $pin $master
-      puts [format "ECO: %s short by %.3f ns in shift, %s at %s" $end $short $master $pin]
-    }
-  }
-  dict for { pin master } $chosen {
+    if { [dict exists $chosen $pin] } { continue }
+    dict set chosen $pin $master
     lappend delayed [insert_buffer -load_pins [get_pins $pin] -buffer_cell $master \
       -buffer_name shift_delay_[llength $delayed] -net_name shift_delay_[llength $delayed]_net]
+    puts [format "ECO: %s short by %.3f ns in shift, %s at %s" $end $short $master $pin]
   }
   puts "ECO: round $round, [dict size $chosen] shift delay cells"
 }
