@@ -75,8 +75,8 @@ reason = "an outside pin; each side of the clock switch stops its clock on its o
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_switch.u_side_a.u_reset_sync.q"]
-reason = "the switch asserts the core reset once both sides are stopped; the core reset synchronizer releases it on clk_core, and the crossing is seen from side A while clk_core runs on clk_b"
+from = ["u_clock_switch.u_side_a.u_reset_sync.q", "u_clock_switch.u_side_a.u_hold_sync.q"]
+reason = "the switch asserts the core reset once both sides are stopped and their enables can no longer rise; the core reset synchronizer releases it on clk_core, and the crossing is seen from side A while clk_core runs on clk_b"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,8 +105,8 @@ reason = "which side runs, read by the sequencer through a two-flop synchronizer
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable", "u_clock_switch.u_side_b.u_reset_sync.q"]
-reason = "the core reset is the OR of both sides' gate enables with their local resets, so it falls only once both clocks are stopped; each side's local reset is released two of its edges after its own enable has fallen, so the OR's inputs never change together, and the core reset synchronizer releases it on clk_core; the crossing is seen from the side that does not clock clk_core in the mode; the switch's test with routed delays finds short pulses when a reset meets a handover, listed in signoff/pending"
+from = ["u_clock_switch.u_side_a.enable", "u_clock_switch.u_side_b.enable", "u_clock_switch.u_side_b.u_reset_sync.q", "u_clock_switch.u_side_b.u_hold_sync.q"]
+reason = "the core reset is the OR of both sides' gate enables with their local resets and hold flops, so it falls only once both clocks are stopped and neither enable can rise again; each side's local reset is released two of its edges after its own enable and hold have fallen, so the OR's inputs never change together, and the core reset synchronizer releases it on clk_core; the crossing is seen from the side that does not clock clk_core in the mode; the switch's test with every reset delayed at random and with the routed delays covers resets during handovers"
 
 [[crossing]]
 scheme = "reset"
