@@ -181,3 +181,32 @@ Second review
        routed netlist without delays, where it passes, and with the routed delays at ss and
        ff, where a few dead-clock cases fail (listed in signoff/pending); bench run
        ``oneclock``.
+
+Found in verification
+---------------------
+
+These faults were found by tests after the reviews. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - ``rst_core_n`` asserted during a handover, with the routed delays. The tokens were
+       cleared from the pin up to 6 ns before each side's synchronizers, so a falling edge
+       in between decided ownership from mixed state. One side started during the reset
+       and ``core_rst_n`` rose again after 0.57 ns, or both sides ran and clk_core had a
+       6.9 ns high pulse.
+     - high
+     - Each side's reset synchronizer first clears the release flop, which holds the
+       enable's input low. The token, the synchronizers and the first decision are reset
+       only once that flop is low, and a two-flop hold keeps the core reset off until the
+       enable can no longer rise.
+     - ``make switch-skew`` (the switch's test with every asynchronous reset of the RTL
+       delayed at random by up to 6 ns, which failed 10 cases before the fix), and
+       ``make switch-netlist`` with the routed delays.
