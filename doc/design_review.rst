@@ -179,8 +179,8 @@ Second review
      - ``tb/clock_switch_tb.sv`` (power-up with either clock held low, and each clock
        stopped while its side runs) on the RTL and, by ``make switch-netlist``, on the
        routed netlist without delays, where it passes, and with the routed delays at ss and
-       ff, where a few dead-clock cases fail (listed in signoff/pending); bench run
-       ``oneclock``.
+       ff, where the power-up with one clock held low fails on unknown outputs (listed in
+       signoff/pending); bench run ``oneclock``.
 
 Found in verification
 ---------------------

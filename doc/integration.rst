@@ -126,10 +126,11 @@ touch integration are these.
 * clk_core's insertion and skew exceed the specification's 4.0 ns and 0.6 ns, set by the
   memories' clock offsets. Port budgets and internal timing are met regardless, since the
   sign-off times the real tree.
-* With the routed delays, the clock switch's test finds that a core reset arriving during a
-  handover can leave both sides running for a moment and can give ``core_rst_n`` a pulse
-  of 0.16 to 2.7 ns, and that ``core_rst_n`` is unknown for about 120 ns at a power-up with
-  one clock dead. Keep ``rst_core_n`` low for longer than a handover (eight cycles of the
-  slower clock) and do not change RATE_SEL while asserting it.
+* With the routed delays, the clock switch's test passes every handover and reset case,
+  and fails only at a power-up with one clock held low. The dead side's gate enable has no
+  reset, so it and ``core_rst_n`` are unknown until the switch finds that clock stopped,
+  up to eight cycles of the running clock after ``rst_core_n`` rises (see Clocks and
+  power-up). clk_core does not run before then, but the core's outputs, ``err_valid`` and
+  ``dif_sel`` among them, may hold their power-up values until that core reset comes.
 * A clock that stops high is not handled.
 * Power (about 480 mW) and IR drop rest on the memories' typical view and are estimates.

@@ -204,7 +204,10 @@ bin                 {weight, floor} per bin           in last frames      regist
 
 No macro is read on port 1 and written on port 0 at the same address in one cycle. A
 register write to coef or bin waits one cycle when its address equals that cycle's port-1
-read address. Only a typical Liberty view of the macro exists, so every figure that rests
+read address. A register-port read of an accumulator bank lands first in a 32-bit register
+beside that bank and reaches the shared read register a cycle later, because the macro's
+read data is lost at its next rising edge and one register could not sit near all six
+banks. Only a typical Liberty view of the macro exists, so every figure that rests
 on the macros' timing or power is an estimate, derated by 10% in timing.
 
 The macros must keep their contents over a core reset. The clock switch therefore stops
