@@ -76,10 +76,9 @@ The block is fed over its met5 straps (VDD and VSS), which the LEF abstract show
 supply pins, and the chip's grid must connect to every strap. Its static IR drop must stay
 within 3% of the supply on each rail with 10 mW per memory. In a hierarchy this 3% is
 shared with the levels above, because their drops add, so the parent's grid must leave the
-block its share. The sign-off of route-4 measured the block's own drop as 0.08% with every
-met5 pin fed, which is a best case for a grid that reaches the straps only at some points,
-and an estimate, since the memories have a typical view only. In route-5 the IR drop run
-did not complete (runs/route-5.rst).
+block its share. The sign-off of route-6 measured the block's own drop as 0.085% with
+every met5 pin fed, which is a best case for a grid that reaches the straps only at some
+points, and an estimate, since the memories have a typical view only.
 
 Scan
 ----
@@ -119,8 +118,9 @@ have a typical Liberty view only, so every model is an estimate.
 Known limits
 ------------
 
-The block is not signed off. Each open item stands in signoff/pending with its figure, and
-the README's status and release note list them with the run that gave each. The ones that
+The sign-off command passes the block (route-6), and three of our own checks still fail.
+Each open item stands in signoff/pending with its figure, and the README's status and
+release note list them with the run that gave each. The ones that
 touch integration are these.
 
 * clk_core's insertion and skew exceed the specification's 4.0 ns and 0.6 ns, set by the
@@ -133,4 +133,4 @@ touch integration are these.
   power-up). clk_core does not run before then, but the core's outputs, ``err_valid`` and
   ``dif_sel`` among them, may hold their power-up values until that core reset comes.
 * A clock that stops high is not handled.
-* Power (about 480 mW) and IR drop rest on the memories' typical view and are estimates.
+* Power (about 495 mW) and IR drop rest on the memories' typical view and are estimates.

@@ -427,30 +427,31 @@ no later than its macro's, by at least the register's hold time, the hold uncert
 5% of both clock paths below the point they share. Each memory's clock is therefore fed
 from a buffer among its read registers that shares their leaf driver, so that the shared
 part reaches the last level, and a tail of inverters beside the memory's pin adds what the
-fast corner still asks for. A memory more than 800 um from its read registers (the
-register port's reads of four accumulator banks and of the bin table) joins the tree at its
-own pin instead, since a feed over that distance clocked those reads past their half cycle.
+fast corner still asks for. A memory more than 800 um from its read registers joins the
+tree at its own pin instead, since a feed over that distance clocked those reads past
+their half cycle. With a read register beside each accumulator bank, 19 of the 23 read
+ports are fed so in route-6.
 Our own script checks every margin at ss and ff.
 
-The measured figures are those of route-5 at ss, from ``make check-clocks``:
+The measured figures are those of route-6 at ss, from ``make check-clocks``:
 
 ================================= ======== =======================================================
 Part of the path                  Budget   Measured
 ================================= ======== =======================================================
-pin to the scan mux's output      1.2 ns   1.089 ns (rate_a), 1.105 ns (rate_b)
-spine and tree levels             1.8 ns   2.119 ns at the latest sink, 1.941 at the earliest
-gates, leaf cells, feeds, tails   0.6 ns   1.121 ns at the latest sink (a memory's tail), 0.356 at the earliest
-insertion, every sink             4.0 ns   4.329 ns (rate_a), 4.345 ns (rate_b), at u_acc_re0's clk0
-skew, every sink                  0.6 ns   0.943 ns in both rates
+pin to the scan mux's output      1.2 ns   1.070 ns (rate_a), 1.093 ns (rate_b)
+spine and tree levels             1.8 ns   2.222 ns at the latest sink, 1.912 at the earliest
+gates, leaf cells, feeds, tails   0.6 ns   0.861 ns at the latest sink (a memory's tail), 0.366 at the earliest
+insertion, every sink             4.0 ns   4.153 ns (rate_a), 4.176 ns (rate_b), at u_acc_im0's clk1
+skew, every sink                  0.6 ns   0.806 ns in both rates
+read margins, 14 memories         met      met at ss and ff, the least +0.001 ns (u_acc_re1 at ff)
 ================================= ======== =======================================================
 
 The root meets its budget. The first level of the tree is slower than planned, because its
 cells at the middle of the die drive 1.3 mm of wire to the quadrants' centres with the
 spine's 0.6 ns edge at their input, and the memories' feeds and tails then set both the
-insertion and the skew, which stay open (runs/trials-5.rst). The read margins of the
-register port's reads of u_acc_im1, u_acc_pw0 and u_acc_re1 also stay open in route-5
-(worst -0.184 ns at ss): those memories join the tree at their pins, and their tails may
-not grow past the setup that their half-cycle read path across the die leaves.
+insertion and the skew, which stay open (runs/trials-5.rst, runs/trials-6.rst). The tails
+are sized for the fast corner, where a memory stands only 0.1 to 0.2 ns after its read
+registers, and they cost about three times as much at ss.
 
 Timing budgets at the ports
 ---------------------------

@@ -20,6 +20,13 @@ trials-5.rst    07ef7be  ECO (r5d)     -0.055   -0.088   +0.102    none      0 r
 trials-5.rst    9e25cd2  ECO (r5e)     +0.094   0.000    +0.100    none      0 router  6.379
 trials-5.rst    15c51c9  ECO (r5g)     +0.094   0.000    +0.100    none      0 router  6.379
 route-5.rst     c8e9456  sign-off      +0.080   0.000    -0.053    none      0 (deck)  6.379
+trials-6.rst    d817c28  ECO (t6b)     +0.087   0.000    +0.061    none      0 router  6.379
+trials-6.rst    2d3c2e4  ECO (t6d)     +0.041   0.000    +0.190    none      0 router  6.379
+trials-6.rst    fdaf5b1  ECO (t6e)     -0.018   -0.018   +0.169    none      0 router  6.379
+trials-6.rst    393b950  ECO (t6f)     +0.068   0.000    +0.169    none      0 router  6.379
+trials-6.rst    963af8d  ECO (t6g)     -0.038   -0.040   +0.153    none      0 router  6.379
+trials-6.rst    29418ca  ECO (t6h)     +0.056   0.000    +0.167    none      0 router  6.379
+route-6.rst     29418ca  sign-off      +0.068   0.000    +0.097    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -30,7 +37,8 @@ setup miss, and hold is its worst hold slack over all modes and corners. The tri
 are the flow's own after the ECO (setup in rate_a at ss, hold at ff); their commits are
 those the trials were built from, with the flow changes that the next commit made. In
 route-5 the slack figures are the sign-off command's: setup passes everywhere, and the worst
-hold is in shift at ff.
+hold is in shift at ff. In t6b the hold figure is the sign-off command's on its slack check.
+In route-6 both slack figures are the sign-off command's, whose verdict was SIGNOFF PASS.
 
 RTL freeze
 ----------
@@ -40,3 +48,8 @@ The RTL is frozen at commit af51748. Its synthesis at ss gives 78,259 cells with
 and 1.5:1 this gives the die of 3087.1 x 2066.3 um (6.379 mm2). Later RTL changes need a
 reason from a report, a review or a failing test.
 
+Since the freeze the RTL has changed three times, each for a failing test or report: the
+clock switch's handling of a stopped clock (07ef7be, the switch's test with one clock held
+low), its reset order (fdaf5b1, the switch's test with the routed delays and with skewed
+resets), and a read register beside each accumulator bank (393b950, the clock tree check's
+read margins). The outline stays as derived from the frozen synthesis.
