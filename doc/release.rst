@@ -1,12 +1,12 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``mpt_top`` is the commit that adds this note, the same as commit c8e9456
+Release 1.1 of ``mpt_top`` is the commit that adds this note, the same as commit 29418ca
 in every file that builds the layout (RTL, constraints, flow, tools and Makefile). Its
-layout is the one that ``make signoff`` built from a clean checkout of c8e9456 in route-5
-(runs/route-5.rst). Later commits of the release changed only documents, records, the
-switch's testbench, the mutant re-checks and the sign-off configuration's crossing entry.
-The block is **not signed off**.
+layout is the one that ``make signoff`` built from a clean checkout of 29418ca in route-6
+(runs/route-6.rst). Later commits of the release changed only documents, records and
+signoff/pending. The sign-off command passes it, and three of our own checks still fail,
+so it is not yet signed off against every target of the specification.
 
 Hand-off views
 --------------
@@ -34,52 +34,45 @@ Each model is written in a session of its own, one corner at a time, from the mo
 constraints without the driving cell. The memories have only a typical view, so every
 model is marked as an estimate. doc/integration.rst says what the models leave out.
 ``make views`` fails when a view is missing or empty, or when the abstract or a model does
-not read back with the block's 188 signal pins. On route-5's results (``HANDOFF_COPY=1``,
-which takes a copied build as it stands) it wrote all 19 views in 1 min 36 s, and every
-model read back with 188 pins.
+not read back with the block's 188 signal pins. On route-6's build it wrote all 19 views
+in 2 min 29 s, and every model read back with 188 pins.
 
-A clean clone of the release's documents commit ran the CI script (``.ci/run``, which
-runs ``make ci``) with an empty HOME and passed in 24 minutes: the tests, the flow through
-the ECO, the floorplan and routing gates, ``--early`` and the equivalence of both netlists.
+A clean clone of commit 42e55cb, which builds the same layout, ran the CI script
+(``.ci/run``, which runs ``make ci``) with an empty HOME and passed in 31 minutes: the
+tests, the flow through the ECO, the floorplan and routing gates, ``--early`` and the
+equivalence of both netlists.
 
 Sign-off
 --------
 
-route-5 gave SIGNOFF FAIL: 22 checks passed (DRC, LVS, antennas, setup in every mode and
-corner, the output budgets, the bench on RTL and both netlists, coverage, mutants,
-equivalence and the rest) and crossings, power, IR drop, parasitics, slack and electrical
-failed, each with its cause in runs/route-5.rst. Of the own checks, the floorplan check,
-the routing gate, the scan shift through all 16 chains, the four-state check and the
-equivalence of both netlists passed, and the clock tree check and the switch's test with
-routed delays failed.
+route-6 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, crossings,
+parasitics, electrical, setup and hold in every mode and corner (worst +0.068 and
++0.097 ns), the output budgets, power and IR drop, the bench on RTL and both netlists,
+coverage, mutants and equivalence. Of our own checks, the floorplan check, the routing gate,
+the scan shift through all 16 chains, the four-state check and the equivalence of both
+netlists passed. The clock tree check, the switch's test with the routed delays and the
+switch's test with skewed resets failed.
 
-``signoff run signoff/mpt_top.toml --release`` was started once on this release. It runs
-every check, as a full run does, and passed lock, design, bench, size, coverage, structure
-and antenna in its first 4 minutes before it was stopped, so it reached no verdict. It
-ran in the working folder, whose build then held trial r5g's layout rather than route-5's.
-With seven rows in signoff/pending it cannot pass, since the release bars allow nothing
-open.
+``signoff run --release`` was not run on this release.
 
 Open items
 ----------
 
 Every open item stands in signoff/pending with its figure.
 
-* Shift hold at ff: -0.053 ns at 20 endpoints behind ``err_ready``.
-* Slew: 10 pins at up to 0.766 ns against 0.75, the fan-out behind the ECO's delay cell at
-  ``smp_valid``.
-* Parasitics, power and IR drop: the ECO's delay cells behind the sample inputs carry the
-  ports' brackets in their names, which the sign-off's extraction does not match, so 46 nets
-  read as open and the power and IR runs stop. Power (484 mW) and IR drop (0.08%) were last
-  measured in route-4, on the typical memory view, and are estimates.
-* Crossings: the gate enables and side B's local reset into the core reset had no entry in
-  route-5. With the entry added since, ``signoff run --only crossings`` passes 18 of 18 on
-  trial r5g's layout, which has the same RTL; not yet on route-5's own.
-* clk_core insertion 4.345 ns and skew 0.943 ns at ss (targets 4.0 and 0.6), and the read
-  margins of the register port's reads of u_acc_im1, u_acc_pw0 and u_acc_re1 (worst
-  -0.184 ns), from our own clock tree check.
-* The clock switch with the routed delays: a reset during a handover can leave both sides
-  running and give ``core_rst_n`` a short pulse, and ``core_rst_n`` is unknown for about
-  120 ns at a power-up with one clock dead. doc/integration.rst says how to avoid both.
+* clk_core insertion 4.153 ns and skew 0.806 ns at ss (targets 4.0 and 0.6), from our own
+  clock tree check. Every memory's read margin is met.
+* The clock switch at a power-up with one clock held low: with the routed delays, and in
+  the RTL test with skewed resets, the dead side's gate enable and ``core_rst_n`` are
+  unknown until the switch finds that clock stopped after ``rst_core_n`` rises.
+  doc/integration.rst says what the core shows meanwhile.
+* Power (495 mW) and IR drop (0.085%, with every met5 pin fed) rest on the memories'
+  typical view and are estimates.
 * The mutant in the register port's bank decode stays listed, not proved
   (tests/mutants/README.rst).
+
+Release 1.0
+-----------
+
+Release 1.0 was commit d817c28, with route-5's layout from commit c8e9456. It gave SIGNOFF
+FAIL with 22 checks passed (runs/route-5.rst).
