@@ -137,7 +137,27 @@ module mpt_clock_switch_side #(
     end
   end
 
-  assign other_stopped = quiet[3];
+  // reset age
+  // A clock held low from power-up leaves its side's enable and hold flops unknown, since
+  // only a finding clears them. So while rst_core_n is low, each side counts five of its own
+  // edges and then clears the other side's flops as a finding does, and the core reset is
+  // known before the pin rises. A running other side has cleared its enable one of its
+  // edges and its hold flop two edges after its own reset, well within five of ours, so the
+  // clear acts only on a side whose clock is stopped. The pin's release clears the count at
+  // once; the cleared flops' inputs are low until their local reset is released two edges
+  // later. A side whose clock has not run leaves its count unknown, which can only clear
+  // flops that the reset clears anyway.
+  logic [4:0] reset_age;
+
+  always_ff @(negedge clk or posedge rst_core_n) begin
+    if (rst_core_n) begin
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[3:0], 1'b1};
+    end
+  end
+
+  assign other_stopped = quiet[3] || reset_age[4];
 
   // finding
   // A side whose clock stops keeps its count, and a stale finding would hold the other side
@@ -188,7 +208,7 @@ module mpt_clock_switch_side #(
 
   assign handover = enable && !selected && permit_seen;
   assign pass = deciding && owner && !other_running && !selected;
-  assign takeover = other_stopped && selected && !owner;
+  assign takeover = quiet[3] && selected && !owner;
   assign start = !enable && owner && !other_running && (selected || !deciding);
 
   // gate enable
@@ -222,7 +242,7 @@ module mpt_clock_switch_side #(
       other_waived <= 1'b0;
     end else if (!side_rst_n) begin
       other_waived <= 1'b0;
-    end else if (other_stopped && enable) begin
+    end else if (quiet[3] && enable) begin
       other_waived <= 1'b1;
     end
   end

@@ -90,6 +90,11 @@ reason = "a side that has found the other clock stopped clears that side's enabl
 
 [[crossing]]
 scheme = "other"
+from = ["u_clock_switch.u_side_a.reset_age[4]", "u_clock_switch.u_side_b.reset_age[4]"]
+reason = "after five of its own edges with rst_core_n low, a side clears the other side's enable, release and hold flops asynchronously, so that a clock held low from power-up leaves them known; a running other side has cleared them itself by then, one and two of its edges after its own reset, so the clear changes only flops whose clock is stopped; it falls when rst_core_n rises, while the cleared flops' inputs are still low, since their local reset is released two edges later"
+
+[[crossing]]
+scheme = "other"
 from = ["u_clock_switch.u_side_a.found_rise", "u_clock_switch.u_side_a.found_fall", "u_clock_switch.u_side_b.found_rise", "u_clock_switch.u_side_b.found_fall"]
 reason = "a new finding restarts the other side's stop count through its asynchronous reset with a pulse in the finder's high phase; the count only decides after eight of its own edges, so a pulse at any phase of that clock restarts it without a partial update that matters"
 
