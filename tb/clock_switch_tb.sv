@@ -660,8 +660,10 @@ module clock_switch_tb;
       if (cycles > worst_waiting_start) begin
         worst_waiting_start = cycles;
       end
-      if (cycles > WAITING_START_LIMIT) begin
-        fail($sformatf("clk_out started on %s %0.2f cycles after its first edge", name_of(source), cycles));
+      // The test's clocks step in whole picoseconds, so clk_a's cycles run up to 1 ps over
+      // PERIOD_A and a start on its eighth edge can read a few ten-thousandths over eight.
+      if (cycles > WAITING_START_LIMIT + 0.005) begin
+        fail($sformatf("clk_out started on %s %0.4f cycles after its first edge", name_of(source), cycles));
       end
     end
   endtask
