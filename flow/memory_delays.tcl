@@ -6,7 +6,9 @@ source flow/clock_paths.tcl
 # cells behind the small buffer at its clock pin.
 # Delay cells add four times as much at the slow corner as at the fast one, and inverters
 # under twice as much, so the tails are inverters. Each entry is a tail and what it adds
-# (ns) at the slow and the fast corner.
+# (ns) at the slow and the fast corner. The port 0 read of u_acc_re1, the register port's
+# read of that bank, took the longest tail of eight and still came 0.013 ns short at the fast
+# corner (trial t7a), so a tail of ten follows.
 set tails {
   {} 0.0 0.0
   { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.25 0.12
@@ -17,6 +19,9 @@ set tails {
     sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.90 0.50
   { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
     sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 1.20 0.66
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 1.50 0.83
 }
 
 # The tail behind a head: the old one goes, the new one stands beside the memory's clock pin
