@@ -89,9 +89,12 @@ puts "ECO: [llength $diodes] antenna diodes"
 # Repair, with setup 0.1 ns in hand as in the routing stage, and the scan ports' nets freed
 # of their case analysis as in the clock tree stage. Held so, the wire from scan_in[12] to
 # its chain's first flop kept a 1.19 ns edge at sign-off (trial r5g). The cells that stand
-# as they were are locked, so that legalization moves only new and resized ones.
+# as they were are locked, so that legalization moves only new and resized ones. Slew is
+# repaired with 10% in hand: in route-7's first sign-off the scan_mode net into the clock
+# gates' SCE pins read 0.774 ns against 0.75 at ss, where the flow's own extraction saw no
+# pin over the limit.
 unset_case_analysis [get_ports { scan_en scan_mode scan_in* }]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports { scan_en scan_mode scan_in* }]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
