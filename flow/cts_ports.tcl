@@ -49,7 +49,9 @@ set_dont_touch [get_cells $kept_buffers]
 
 # The clock switch's own flops get a buffer of their own on each clock pin, and so do those
 # behind its inverters, so that every clock net of the switch is buffered and the switch's
-# gates see the pins alone.
+# gates see the pins alone. The flops' buffer is a clkbuf_16: with a clkbuf_8 and the five
+# flops of each side's reset count added, their clock pins had 162 ps edges at tt against
+# the specification's 150 (trial t7b).
 foreach side { a b } {
   set gate [$block findInst u_clock_switch.u_gate_$side.u_cell]
   set net [[$gate findITerm CLK] getNet]
@@ -58,7 +60,7 @@ foreach side { a b } {
     if { ![$term isInputSignal] || [$term getInst] eq $gate } { continue }
     lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
   }
-  set buffer [insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+  set buffer [insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -buffer_name switch_clock_$side -net_name switch_clock_${side}_net]
   set branch [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
   foreach term [$branch getITerms] {
