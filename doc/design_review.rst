@@ -179,9 +179,8 @@ Second review
        while that clock is low, and takes the clock over when RATE_SEL selects it.
      - ``tb/clock_switch_tb.sv`` (power-up with either clock held low, and each clock
        stopped while its side runs) on the RTL and, by ``make switch-netlist``, on the
-       routed netlist without delays, where it passes, and with the routed delays at ss and
-       ff, where the power-up with one clock held low fails on unknown outputs (listed in
-       signoff/pending); bench run ``oneclock``.
+       routed netlist without delays and with the routed delays at ss and ff; bench run
+       ``oneclock``. The unknown outputs at power-up that the routed delays showed are V2.
 
 Found in verification
 ---------------------
@@ -211,3 +210,16 @@ These faults were found by tests after the reviews. They are kept in the same fo
      - ``make switch-skew`` (the switch's test with every asynchronous reset of the RTL
        delayed at random by up to 6 ns, which failed 10 cases before the fix), and
        ``make switch-netlist`` with the routed delays.
+   * - V2
+     - Power-up with one clock held low, with the routed delays or with skewed resets. The
+       dead side's gate enable and hold flop had no reset and were cleared only once the
+       live side found that clock stopped, eight of its edges after ``rst_core_n`` rose, so
+       ``core_rst_n`` and that side's running output were unknown until then.
+     - medium
+     - After five of its own edges with ``rst_core_n`` low, each side clears the other
+       side's enable, release and hold flops as a finding does. A running side has cleared
+       them itself by then. The power-up reset must now last six cycles of the running
+       clock (integration notes, Clocks and power-up).
+     - ``make switch-skew``, which failed this case in 12 of its 20 dead-clock runs
+       before the fix, and ``make switch-netlist`` with the routed delays, which failed it
+       in each of its four dead-clock runs.
