@@ -13,11 +13,14 @@ synthesizer A off. The switch finds a stopped clock by itself and runs clk_core 
 clock that RATE_SEL selects, if that clock runs. The interface specification gives the
 times, in its section Clock start and stop.
 
-During the power-up reset, the clock that is to run must toggle for at least three cycles
-with ``rst_core_n`` low. A clock held low through that reset leaves its side of the switch
-in an unknown state until the switch clears it, up to eight cycles of the running clock
-after ``rst_core_n`` rises. The core reset may therefore come only then, but it always
-comes before clk_core runs.
+During the power-up reset, the clock that is to run must toggle for at least six cycles
+with ``rst_core_n`` low. After five of its edges in reset, each side of the switch clears
+the other side's gate enable and hold flops, so a clock held low through that reset leaves
+its side known and stopped, and ``core_rst_n`` is low before ``rst_core_n`` rises. A running
+side has cleared those flops itself by then. With a shorter power-up reset, a side whose
+clock is held low stays unknown until the switch finds that clock stopped, up to eight
+cycles of the running clock after ``rst_core_n`` rises; the core reset then comes only
+then, but always before clk_core runs.
 
 A clock must stop low. Once stopped, it may start again while ``rst_core_n`` is low, or
 after at least 12 cycles of the other clock counted from the latest of its stop, the
@@ -118,19 +121,19 @@ have a typical Liberty view only, so every model is an estimate.
 Known limits
 ------------
 
-The sign-off command passes the block (route-6), and three of our own checks still fail.
-Each open item stands in signoff/pending with its figure, and the README's status and
-release note list them with the run that gave each. The ones that
+The sign-off command passes the block (route-7), and one of our own checks still fails,
+the clock tree check. Each open item stands in signoff/pending with its figure, and the
+README's status and release note list them with the run that gave each. The ones that
 touch integration are these.
 
 * clk_core's insertion and skew exceed the specification's 4.0 ns and 0.6 ns, set by the
   memories' clock offsets. Port budgets and internal timing are met regardless, since the
   sign-off times the real tree.
-* With the routed delays, the clock switch's test passes every handover and reset case,
-  and fails only at a power-up with one clock held low. The dead side's gate enable has no
-  reset, so it and ``core_rst_n`` are unknown until the switch finds that clock stopped,
-  up to eight cycles of the running clock after ``rst_core_n`` rises (see Clocks and
-  power-up). clk_core does not run before then, but the core's outputs, ``err_valid`` and
-  ``dif_sel`` among them, may hold their power-up values until that core reset comes.
+* A power-up reset shorter than six cycles of the running clock, with the other clock held
+  low, leaves that side's gate enable and ``core_rst_n`` unknown until the switch finds the
+  clock stopped, up to eight cycles of the running clock after ``rst_core_n`` rises (see
+  Clocks and power-up). clk_core does not run before then, but the core's outputs,
+  ``err_valid`` and ``dif_sel`` among them, may hold their power-up values until that core
+  reset comes.
 * A clock that stops high is not handled.
 * Power (about 495 mW) and IR drop rest on the memories' typical view and are estimates.

@@ -429,29 +429,33 @@ from a buffer among its read registers that shares their leaf driver, so that th
 part reaches the last level, and a tail of inverters beside the memory's pin adds what the
 fast corner still asks for. A memory more than 800 um from its read registers joins the
 tree at its own pin instead, since a feed over that distance clocked those reads past
-their half cycle. With a read register beside each accumulator bank, 19 of the 23 read
-ports are fed so in route-6.
+their half cycle. With a read register beside each accumulator bank, 20 of the 23 read
+ports are fed so in route-7.
 Our own script checks every margin at ss and ff.
 
-The measured figures are those of route-6 at ss, from ``make check-clocks``:
+The measured figures are those of route-7 at ss, from ``make check-clocks``:
 
 ================================= ======== =======================================================
 Part of the path                  Budget   Measured
 ================================= ======== =======================================================
-pin to the scan mux's output      1.2 ns   1.070 ns (rate_a), 1.093 ns (rate_b)
-spine and tree levels             1.8 ns   2.222 ns at the latest sink, 1.912 at the earliest
-gates, leaf cells, feeds, tails   0.6 ns   0.861 ns at the latest sink (a memory's tail), 0.366 at the earliest
-insertion, every sink             4.0 ns   4.153 ns (rate_a), 4.176 ns (rate_b), at u_acc_im0's clk1
-skew, every sink                  0.6 ns   0.806 ns in both rates
-read margins, 14 memories         met      met at ss and ff, the least +0.001 ns (u_acc_re1 at ff)
+pin to the scan mux's output      1.2 ns   1.096 ns (rate_a), 1.116 ns (rate_b)
+spine and tree levels             1.8 ns   2.112 ns at the latest sink, 1.851 at the earliest
+gates, leaf cells, feeds, tails   0.6 ns   1.016 ns at the latest sink (a memory's tail), 0.396 at the earliest
+insertion, every sink             4.0 ns   4.224 ns (rate_a), 4.245 ns (rate_b), at u_acc_pw0's clk1
+skew, every sink                  0.6 ns   0.881 ns in both rates
+read margins, 14 memories         met      met at ss; at ff u_coef0 0.036 ns and u_acc_re1 0.017 ns short
 ================================= ======== =======================================================
 
 The root meets its budget. The first level of the tree is slower than planned, because its
 cells at the middle of the die drive 1.3 mm of wire to the quadrants' centres with the
 spine's 0.6 ns edge at their input, and the memories' feeds and tails then set both the
-insertion and the skew, which stay open (runs/trials-5.rst, runs/trials-6.rst). The tails
+insertion and the skew, which stay open (runs/trials-5.rst to runs/trials-7.rst). The tails
 are sized for the fast corner, where a memory stands only 0.1 to 0.2 ns after its read
-registers, and they cost about three times as much at ss.
+registers, and they cost about twice as much at ss. Two tails of route-7 stay short at ff,
+because a longer tail would take more of the half-cycle read's setup at ss than it has.
+The root is 0.05 ns longer than in trial t7b. The one change to it since is the clkbuf_16
+that now drives the switch's flops from each clock pin, whose larger input load we take to
+be the cause; this was not measured apart (runs/trials-7.rst).
 
 Timing budgets at the ports
 ---------------------------
