@@ -136,4 +136,4 @@ touch integration are these.
   ``err_valid`` and ``dif_sel`` among them, may hold their power-up values until that core
   reset comes.
 * A clock that stops high is not handled.
-* Power (about 495 mW) and IR drop rest on the memories' typical view and are estimates.
+* Power (about 493 mW) and IR drop rest on the memories' typical view and are estimates.

@@ -1,12 +1,12 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of ``mpt_top`` is the commit that adds this note, the same as commit 29418ca
+Release 1.2 of ``mpt_top`` is the commit that adds this note, the same as commit dcc4dac
 in every file that builds the layout (RTL, constraints, flow, tools and Makefile). Its
-layout is the one that ``make signoff`` built from a clean checkout of 29418ca in route-6
-(runs/route-6.rst). Later commits of the release changed only documents, records and
-signoff/pending. The sign-off command passes it, and three of our own checks still fail,
-so it is not yet signed off against every target of the specification.
+layout is the one that ``make signoff`` built from a clean checkout of dcc4dac in route-7
+(runs/route-7.rst). Later commits of the release changed only documents, records and
+signoff/pending. The sign-off command passes it, and one of our own checks, the clock tree
+check, still fails, so it is not yet signed off against every target of the specification.
 
 Hand-off views
 --------------
@@ -33,25 +33,21 @@ mpt_top_MODE_CORNER.lib    timing models for rate_a, rate_b and shift at ss, tt 
 Each model is written in a session of its own, one corner at a time, from the mode's
 constraints without the driving cell. The memories have only a typical view, so every
 model is marked as an estimate. doc/integration.rst says what the models leave out.
-``make views`` fails when a view is missing or empty, or when the abstract or a model does
-not read back with the block's 188 signal pins. On route-6's build it wrote all 19 views
-in 2 min 29 s, and every model read back with 188 pins.
+``make views`` was not run on route-7's build; release 1.1's views came from route-6.
 
-A clean clone of commit 42e55cb, which builds the same layout, ran the CI script
-(``.ci/run``, which runs ``make ci``) with an empty HOME and passed in 31 minutes: the
-tests, the flow through the ECO, the floorplan and routing gates, ``--early`` and the
-equivalence of both netlists.
+Continuous integration was not run on a clean clone of this release before it landed;
+release 1.1's commit 42e55cb passed it in 31 minutes.
 
 Sign-off
 --------
 
-route-6 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, crossings,
-parasitics, electrical, setup and hold in every mode and corner (worst +0.068 and
-+0.097 ns), the output budgets, power and IR drop, the bench on RTL and both netlists,
-coverage, mutants and equivalence. Of our own checks, the floorplan check, the routing gate,
-the scan shift through all 16 chains, the four-state check and the equivalence of both
-netlists passed. The clock tree check, the switch's test with the routed delays and the
-switch's test with skewed resets failed.
+route-7 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, crossings
+(19 of 19), parasitics, electrical, clocks, setup and hold in every mode and corner (worst
++0.115 and +0.102 ns), the output budgets, power and IR drop, the bench on RTL and both
+netlists, coverage, mutants and equivalence. Of our own checks the floorplan check and
+the routing gate passed in that run; the scan shift, the four-state check and the switch's
+tests (with skewed resets and with the routed delays) passed on the same commit's layout
+in the working build folder, and the clock tree check failed.
 
 ``signoff run --release`` was not run on this release.
 
@@ -60,16 +56,23 @@ Open items
 
 Every open item stands in signoff/pending with its figure.
 
-* clk_core insertion 4.153 ns and skew 0.806 ns at ss (targets 4.0 and 0.6), from our own
-  clock tree check. Every memory's read margin is met.
-* The clock switch at a power-up with one clock held low: with the routed delays, and in
-  the RTL test with skewed resets, the dead side's gate enable and ``core_rst_n`` are
-  unknown until the switch finds that clock stopped after ``rst_core_n`` rises.
-  doc/integration.rst says what the core shows meanwhile.
-* Power (495 mW) and IR drop (0.085%, with every met5 pin fed) rest on the memories'
+* clk_core insertion 4.224 ns and skew 0.881 ns at ss (targets 4.0 and 0.6), and the read
+  margins of u_coef0 and u_acc_re1 0.036 and 0.017 ns short at ff, from our own clock
+  tree check.
+* A power-up reset shorter than six cycles of the running clock, with the other clock
+  held low, still leaves that side unknown until the switch finds the clock stopped
+  (doc/integration.rst).
+* Power (493 mW) and IR drop (with every met5 pin fed) rest on the memories'
   typical view and are estimates.
 * The mutant in the register port's bank decode stays listed, not proved
   (tests/mutants/README.rst).
+
+Release 1.1
+-----------
+
+Release 1.1 was commit f206978, with route-6's layout from commit 29418ca.
+It gave SIGNOFF PASS with 28 checks passed; the clock tree check and the switch's tests at
+a power-up with one clock held low failed (runs/route-6.rst).
 
 Release 1.0
 -----------

@@ -27,6 +27,10 @@ trials-6.rst    393b950  ECO (t6f)     +0.068   0.000    +0.169    none      0 r
 trials-6.rst    963af8d  ECO (t6g)     -0.038   -0.040   +0.153    none      0 router  6.379
 trials-6.rst    29418ca  ECO (t6h)     +0.056   0.000    +0.167    none      0 router  6.379
 route-6.rst     29418ca  sign-off      +0.068   0.000    +0.097    none      0 (deck)  6.379
+trials-7.rst    1f96bd6  ECO (t7a)     +0.049   0.000    +0.163    none      0 router  6.379
+trials-7.rst    77b1c5b  ECO (t7b)     +0.049   0.000    +0.163    none      0 router  6.379
+trials-7.rst    1f96bd6  ECO (t7c)     +0.111   0.000    +0.168    none      0 router  6.379
+route-7.rst     dcc4dac  sign-off      +0.115   0.000    +0.102    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -39,6 +43,8 @@ those the trials were built from, with the flow changes that the next commit mad
 route-5 the slack figures are the sign-off command's: setup passes everywhere, and the worst
 hold is in shift at ff. In t6b the hold figure is the sign-off command's on its slack check.
 In route-6 both slack figures are the sign-off command's, whose verdict was SIGNOFF PASS.
+t7c was built from 1f96bd6 with the memory tails left out, and not kept.
+In route-7 both slack figures are the sign-off command's, whose verdict was SIGNOFF PASS.
 
 RTL freeze
 ----------
@@ -48,8 +54,10 @@ The RTL is frozen at commit af51748. Its synthesis at ss gives 78,259 cells with
 and 1.5:1 this gives the die of 3087.1 x 2066.3 um (6.379 mm2). Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Since the freeze the RTL has changed three times, each for a failing test or report: the
+Since the freeze the RTL has changed four times, each for a failing test or report: the
 clock switch's handling of a stopped clock (07ef7be, the switch's test with one clock held
 low), its reset order (fdaf5b1, the switch's test with the routed delays and with skewed
-resets), and a read register beside each accumulator bank (393b950, the clock tree check's
-read margins). The outline stays as derived from the frozen synthesis.
+resets), a read register beside each accumulator bank (393b950, the clock tree check's
+read margins), and the switch's clear of a stopped side during ``rst_core_n`` (2a85eee, the
+switch's test with the routed delays and with skewed resets at a power-up with one clock
+held low). The outline stays as derived from the frozen synthesis.
