@@ -2,9 +2,8 @@ route-7: make signoff from a clean checkout, SIGNOFF PASS
 ==========================================================
 
 ``make signoff`` ran on a clean clone of commit dcc4dac with an empty build folder: every
-stage to GDS at six threads and the whole sign-off with ``--record``, about 115 minutes,
-then the own checks, of which the floorplan check and the routing gate had passed when
-this record was written and the rest were still running. The layout is trial t7b's (runs/trials-7.rst) with the ECO's
+stage to GDS at six threads, the whole sign-off with ``--record``, and then every own
+check, about 145 minutes in all. The layout is trial t7b's (runs/trials-7.rst) with the ECO's
 slew repair kept 10% inside the limit and the clock switch's flops on a clkbuf_16 from each
 clock pin, the two fixes for the misses that a sign-off run on t7b found. The clone's lock
 check was not applicable, since the clone stands outside the project's working folder.
@@ -48,10 +47,7 @@ The output budgets are among the slack check's 72 items, all passed.
 Own checks
 ----------
 
-The figures below, but for the floorplan check and the routing gate, come from the same
-checks run in the working build folder on its own build of commit dcc4dac, at the same
-thread count; the clean clone's runs of them had not ended when this was written. The
-equivalence check was not run there; the sign-off's equiv and rtl checks passed.
+Every own check ran in the clean clone; only the clock tree check failed (make exit 2).
 
 =================== ======= ==============================================================
 Check               Result  Figures
@@ -67,7 +63,7 @@ switch-skew         pass    every case of the 30 runs (ten seeds, both clocks an
                             held low)
 switch-netlist      pass    every case without delays and with the routed delays at ss and
                             ff, each with both clocks and with either held low
-equivalence         not run the synthesized and the routed netlist against the RTL
+equivalence         pass    the synthesized and the routed netlist equal to the RTL
 =================== ======= ==============================================================
 
 The segments of the latest sink at ss, from the clock tree check:
