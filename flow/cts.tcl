@@ -28,8 +28,8 @@ source flow/memory_delays.tcl
 foreach head $memory_heads { dict set rung [$head getName] 0 }
 for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
-  set cells [lengthen_tails $memory_heads 0.06]
-  puts "memory delay round $round: [llength $cells] cells in longer tails"
+  set cells [size_tails $memory_heads 0.06 [expr { $round < 2 }]]
+  puts "memory delay round $round: [llength $cells] heads and cells in new tails"
 }
 global_connect
 detailed_placement

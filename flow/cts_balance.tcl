@@ -1,11 +1,31 @@
 # Balance at the slow corner. Sparse parts of the die are reached sooner, so each leaf
 # driver whose registers are clocked well ahead of the latest gets a delay cell in front,
-# the slowest that does not overtake the latest. The feeds of memories with read registers
-# are left out, since their own tails clock them later. A head whose port is only written
-# is balanced as a register is.
+# the slowest that does not overtake the latest. A head whose port is only written is
+# balanced as a register is.
+# Registers that take a memory's read data are balanced to read_lead ahead of the latest
+# instead. Their memory must trail them by its read margin, about 0.3 ns here, and balanced
+# to the latest, the memories were the latest sinks in route-7 and set its skew.
+set read_lead 0.3
 set_propagated_clock [all_clocks]
 proc is_read_head { inst } {
   return [expr { [dict exists $::read_centres [$inst getName]] || [string match *_delay_feed [$inst getName]] }]
+}
+proc drives_reads { inst } {
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } { continue }
+    foreach term [[$output getNet] getITerms] {
+      if { [$term isInputSignal] && [dict exists $::read_registers [[$term getInst] getName]] } { return 1 }
+    }
+  }
+  return 0
+}
+proc holds_reads { driver } {
+  foreach term [[[$driver findITerm X] getNet] getITerms] {
+    set inst [$term getInst]
+    if { ![$term isInputSignal] } { continue }
+    if { [is_read_head $inst] || [drives_reads $inst] } { return 1 }
+  }
+  return 0
 }
 set delays { sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 }
@@ -31,9 +51,10 @@ for { set round 0 } { $round < 2 } { incr round } {
   set added 0
   foreach driver $leaf_drivers time $times {
     if { $time eq "" } { continue }
+    set target [expr { [holds_reads $driver] ? $latest - $read_lead : $latest }]
     set cell ""
     foreach { master delay } $delays {
-      if { $latest - $time > $delay } { set cell $master }
+      if { $target - $time > $delay } { set cell $master }
     }
     if { $cell eq "" } { continue }
     set input [lindex [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"] 0]
@@ -55,16 +76,19 @@ foreach driver $leaf_drivers {
   }
 }
 set times {}
+set reads {}
 foreach cell $last_cells {
   set output [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == output"]
   lappend times [get_property $output arrival_max_rise]
+  lappend reads [drives_reads $cell]
 }
-set latest [tcl::mathfunc::max {*}$times]
+set latest [tcl::mathfunc::max {*}[lmap time $times read $reads { expr { $read ? 0.0 : $time } }]]
 set added 0
-foreach cell $last_cells time $times {
+foreach cell $last_cells time $times read $reads {
+  set target [expr { $read ? $latest - $read_lead : $latest }]
   set master ""
   foreach { candidate delay } $delays {
-    if { $latest - $time > $delay } { set master $candidate }
+    if { $target - $time > $delay } { set master $candidate }
   }
   if { $master eq "" } { continue }
   set clock_pin [lindex [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == input && (name == CLK || name == A)"] 0]

@@ -129,12 +129,15 @@ proc h_tree { sinks x0 y0 x1 y1 depth name } {
 # port's reads of the idle bank about 1 ns after their registers, 0.055 ns past the half
 # cycle they have (trial r5d), and one clkbuf_16 over 1.9 mm gave a 1.72 ns edge (r5c).
 set read_centres {}
+set read_registers {}
 foreach head $memory_heads {
   regexp {^(.*)_clk([01])_delay$} [$head getName] -> macro port
   set xs {}
   set ys {}
   foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
-    set box [[$block findInst [get_full_name [get_cells -of_objects $end]]] getBBox]
+    set register [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    dict set read_registers [$register getName] 1
+    set box [$register getBBox]
     lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
     lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
   }

@@ -42,8 +42,9 @@ foreach inst [$block getInsts] {
   if { [string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]] } { odb::dbInst_destroy $inst }
 }
 
-# Memory delays on the extracted wires, with 0.03 ns in hand. The tails' new cells count as
-# changed below, and their short nets have no parasitics until they are routed.
+# Memory delays on the extracted wires, with 0.02 ns in hand, first to the shortest tail that
+# serves and then longer where still short. The heads and the tails' new cells count as
+# changed below, and the tails' short nets have no parasitics until they are routed.
 global_route -start_incremental
 source flow/memory_delays.tcl
 set heads {}
@@ -55,9 +56,9 @@ foreach inst [$block getInsts] {
 }
 set tail_cells {}
 for { set round 0 } { $round < 2 } { incr round } {
-  set tail_cells [concat $tail_cells [lengthen_tails $heads 0.03]]
+  set tail_cells [concat $tail_cells [size_tails $heads 0.02 [expr { $round == 0 }]]]
 }
-puts "ECO: [llength $tail_cells] cells in longer memory tails"
+puts "ECO: [llength $tail_cells] heads and cells in new memory tails"
 
 # Antenna diodes for the nets that the open checker finds on the routed DEF. Each gets a diode
 # beside the pin that it names, and is routed again.

@@ -3,25 +3,27 @@ source flow/clock_paths.tcl
 # Memory delays. A memory whose clock does not trail its latest read register by that
 # register's hold time, 5% of the latency below the point that the two share in the tree,
 # and the hold uncertainty, with some time in hand, at either corner, gets a longer tail of
-# cells behind the small buffer at its clock pin.
-# Delay cells add four times as much at the slow corner as at the fast one, and inverters
-# under twice as much, so the tails are inverters. Each entry is a tail and what it adds
-# (ns) at the slow and the fast corner. The port 0 read of u_acc_re1, the register port's
-# read of that bank, took the longest tail of eight and still came 0.013 ns short at the fast
-# corner (trial t7a), so a tail of ten follows.
+# inverters behind the small buffer at its clock pin. Each entry is a tail and what it adds
+# (ns) at the slow and the fast corner, as route-7's routed tails measured them (the tails
+# of six clkinv_2 and eight clkinv_2 are interpolated). Every rung adds about 2.7 times as
+# much at the slow corner as at the fast one.
 set tails {
   {} 0.0 0.0
-  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.25 0.12
-  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.30 0.17
-  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.50 0.24
-  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.60 0.33
+  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.16 0.06
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.19 0.07
+  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.31 0.115
+  { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.37 0.13
+  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.46 0.17
   { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
-    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.90 0.50
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.54 0.195
+  { sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 } 0.62 0.23
   { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
-    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 1.20 0.66
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.69 0.25
   { sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
     sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1
-    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 1.50 0.83
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1 } 0.86 0.31
 }
 
 # The tail behind a head: the old one goes, the new one stands beside the memory's clock pin
@@ -92,15 +94,17 @@ proc tail_rung { head } {
   return 0
 }
 
-# One round over the heads, with guard ns in hand; returns the new cells of longer tails.
-# The time each memory falls short is taken at each corner and met by the shortest tail
-# that adds as much at both, where setup allows.
-proc lengthen_tails { heads guard } {
+# One round over the heads, with guard ns in hand. The time each memory falls short, or has
+# to spare, is taken at each corner, and its tail becomes the one that adds least at the
+# slow corner and meets both, where setup allows. With trim 1 a tail can also become
+# shorter, since time to spare at the fast corner costs 2.7 times as much insertion and
+# skew at the slow one. Returns the heads whose tails changed and their new cells.
+proc size_tails { heads guard trim } {
   set cells {}
   foreach head $heads {
     set name [$head getName]
     regexp {^(.*)_clk([01])_delay$} $name -> macro port
-    set short { slow 0.0 fast 0.0 }
+    set short { slow -1e9 fast -1e9 }
     set memory_term [[[ord::get_db_block] findInst $macro] findITerm clk$port]
     foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
       set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter is_register_clock]
@@ -117,30 +121,35 @@ proc lengthen_tails { heads guard } {
         dict set short $corner [expr { max([dict get $short $corner], $needed - $clock_time) }]
       }
     }
-    if { [dict get $short slow] <= 0.0 && [dict get $short fast] <= 0.0 } { continue }
-    set index [dict get $::rung $name]
-    set slow [expr { [lindex $::tails [expr { 3 * $index + 1 }]] + [dict get $short slow] }]
-    set fast [expr { [lindex $::tails [expr { 3 * $index + 2 }]] + [dict get $short fast] }]
-    while { $index < [llength $::tails] / 3 - 1 && ([lindex $::tails [expr { 3 * $index + 1 }]] < $slow
-      || [lindex $::tails [expr { 3 * $index + 2 }]] < $fast) } {
-      incr index
-    }
+    if { [dict get $short fast] == -1e9 } { continue }
+    set current [dict get $::rung $name]
+    set slow_now [lindex $::tails [expr { 3 * $current + 1 }]]
+    set fast_now [lindex $::tails [expr { 3 * $current + 2 }]]
 
     # The read data leaves on the falling edge and meets its register half a cycle later, so
     # a tail grows only as far as the setup slack of those paths at the slow corner pays for,
     # with 0.15 ns kept back. With 0.02, a read into the register port's read registers
     # ended 0.053 ns short at sign-off, which read it 0.06 ns slower than the flow (trial r5c).
-    set current [dict get $::rung $name]
     set read [lindex [find_timing_paths -through [get_pins $macro/dout$port*] -path_delay max \
       -corner slow -sort_by_slack] 0]
     set room [expr { $read eq "" ? 1.0 : [$read slack] * 1e9 - 0.15 }]
-    while { $index > $current && [lindex $::tails [expr { 3 * $index + 1 }]]
-      - [lindex $::tails [expr { 3 * $current + 1 }]] > $room } {
-      incr index -1
+    set best ""
+    set longest $current
+    for { set index 0 } { $index < [llength $::tails] / 3 } { incr index } {
+      set slow [expr { [lindex $::tails [expr { 3 * $index + 1 }]] - $slow_now }]
+      set fast [expr { [lindex $::tails [expr { 3 * $index + 2 }]] - $fast_now }]
+      if { $slow > 0 && $slow > $room } { continue }
+      if { !$trim && $index < $current } { continue }
+      if { $slow > [lindex $::tails [expr { 3 * $longest + 1 }]] - $slow_now } { set longest $index }
+      if { $slow < [dict get $short slow] || $fast < [dict get $short fast] } { continue }
+      if { $best eq "" || [lindex $::tails [expr { 3 * $index + 1 }]] < [lindex $::tails [expr { 3 * $best + 1 }]] } {
+        set best $index
+      }
     }
-    if { $index == $current } { continue }
-    set cells [concat $cells [set_tail $head [lindex $::tails [expr { 3 * $index }]]]]
-    dict set ::rung $name $index
+    if { $best eq "" } { set best $longest }
+    if { $best == $current } { continue }
+    set cells [concat $cells [set_tail $head [lindex $::tails [expr { 3 * $best }]]] [list $head]]
+    dict set ::rung $name $best
   }
   return $cells
 }
