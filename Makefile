@@ -93,12 +93,26 @@ $(eval $(call layout_stage,place,$(STAGE_DIR)/scan.odb flow/stitch.tcl $(TIMING_
 LATE_INPUTS = flow/corners.tcl flow/extract.tcl flow/fill.tcl flow/memory_delays.tcl flow/clock_paths.tcl $(wildcard flow/cts_*.tcl) flow/pin_access.tcl $(TIMING_INPUTS) tools/tools.mk $(LAYOUT_SETTINGS)
 $(eval $(call layout_stage,cts,$(STAGE_DIR)/place.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
-$(eval $(call layout_stage,eco,$(STAGE_DIR)/route.odb $(STAGE_DIR)/route_antennas.rpt $(LATE_INPUTS)))
 
-# The open antenna checker on the routed DEF, whose findings the ECO stage protects
-$(STAGE_DIR)/route_antennas.rpt: $(STAGE_DIR)/route.odb flow/antennas.tcl
-	ANTENNA_DEF=$(STAGE_DIR)/route.def ANTENNA_REPORT=$@ $(OPENROAD_RUN) flow/antennas.tcl > $(LOGS)/route_antennas.log 2>&1 \
-	  || { tail -20 $(LOGS)/route_antennas.log; false; }
+# The ECO in two rounds, the first on the routed database (eco1) and the second on the
+# first's (eco), each with the open antenna checker's findings on the DEF before it
+ECO_INPUTS = flow/eco.tcl flow/clock_lift.tcl $(LATE_INPUTS)
+define eco_round
+$(BUILD)/stamps/$(2): $(STAGE_DIR)/$(1).odb $(STAGE_DIR)/$(1)_antennas.rpt $(ECO_INPUTS) FORCE
+	$$(call stamp,$$(LAYOUT_RUN) flow/eco.tcl $(1) $(2))
+
+$(STAGE_DIR)/$(2).odb: LOG = $(LOGS)/$(2).log
+$(STAGE_DIR)/$(2).odb: $(BUILD)/stamps/$(2)
+	@mkdir -p $(LOGS) $(STAGE_DIR)
+	ECO_FROM=$(1) ECO_TO=$(2) $$(LAYOUT_RUN) flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(2).log; false; }
+endef
+$(eval $(call eco_round,route,eco1))
+$(eval $(call eco_round,eco1,eco))
+
+# The open antenna checker on a routed DEF, whose findings the next ECO round protects
+$(STAGE_DIR)/%_antennas.rpt: $(STAGE_DIR)/%.odb flow/antennas.tcl
+	ANTENNA_DEF=$(STAGE_DIR)/$*.def ANTENNA_REPORT=$@ $(OPENROAD_RUN) flow/antennas.tcl > $(LOGS)/$*_antennas.log 2>&1 \
+	  || { tail -20 $(LOGS)/$*_antennas.log; false; }
 
 # GDS: the final DEF streamed with the cells' and the memory's layouts merged in, by the
 # stock flow's own merge script, then pin shapes copied from datatype 16 to drawing (20),

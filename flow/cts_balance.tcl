@@ -8,7 +8,7 @@
 set read_lead 0.3
 set_propagated_clock [all_clocks]
 proc is_read_head { inst } {
-  return [expr { [dict exists $::read_centres [$inst getName]] || [string match *_delay_feed [$inst getName]] }]
+  return [dict exists $::read_centres [$inst getName]]
 }
 proc drives_reads { inst } {
   foreach output [$inst getITerms] {

@@ -55,8 +55,8 @@ foreach group [split_group $free $group_size $group_span] {
 }
 
 # Memories are clocked after the registers that take their read data. Each clock pin gets a
-# small buffer beside it at the level of the gate copies, and behind it a tail of inverter
-# pairs sized further down.
+# head, a small buffer beside it at the level of the gate copies, and behind it a tail of
+# inverter pairs sized further down.
 set memory_heads {}
 foreach term $memory_pins {
   set pin [$term getBBox]
@@ -101,7 +101,17 @@ proc h_tree { sinks x0 y0 x1 y1 depth name } {
     if { [llength $members] == 0 } { continue }
     set part 0
     if { $depth == $::tree_depth } {
-      foreach group [split_group $members 12 [expr { 150 * $dbu }]] {
+      set others {}
+      foreach member $members {
+        if { [string match clk_core_read* [[[lindex $member 0] getInst] getName]] } {
+          lappend ::leaf_drivers [[lindex $member 0] getInst]
+          lappend inputs $member
+        } else {
+          lappend others $member
+        }
+      }
+      if { [llength $others] == 0 } { continue }
+      foreach group [split_group $others 12 [expr { 150 * $dbu }]] {
         set input [tree_cell $master ${name}_${quadrant}_[incr part] $group $::root_net {*}[centre $group]]
         lappend ::leaf_drivers [[lindex $input 0] getInst]
         lappend inputs $input
@@ -117,17 +127,20 @@ proc h_tree { sinks x0 y0 x1 y1 depth name } {
   return $inputs
 }
 
-# Each memory's clock is fed from among the registers that take its read data: a feed
-# buffer at their centre shares a leaf driver with the nearest of them, so that the memory
-# and those registers share the tree down to the last level and variation on the tree moves
-# them alike. The feed drives the wire to the head at the memory's pin. By the memory's own
-# pin, a head came under another quadrant's branch, and the 5% of variation on the branches
-# that the two did not share cost the read paths up to 0.37 ns at the slow corner. With the
-# head's long wire on a shared leaf net, every register there was clocked 0.45 ns later.
+# Each memory's clock is fed from among the registers that take its read data: its head
+# moves to their centre and becomes a clkbuf_16 that drives the wire to the memory's pin,
+# where the tail stands. By the memory's own pin, a head came under another quadrant's
+# branch, and the 5% of variation on the branches that the two did not share cost the read
+# paths up to 0.37 ns at the slow corner. With the head's long wire on a shared leaf net,
+# every register there was clocked 0.45 ns later. A feed buffer between a leaf driver and a
+# head at the pin made the memory one cell later than its registers, more than most read
+# margins ask, and that set the skew (trials t8a to t8g).
 # A memory more than feed_reach from its read registers keeps its head in the tree by its
 # own pin, and its tail gives the margin: over 1.4 mm, a chain of feeds clocked the register
 # port's reads of the idle bank about 1 ns after their registers, 0.055 ns past the half
 # cycle they have (trial r5d), and one clkbuf_16 over 1.9 mm gave a 1.72 ns edge (r5c).
+# A reach of 1.1 mm feeds the register port's reads of u_acc_re0 and u_acc_im1, at 0.80 and
+# 1.02 mm (trial t8j); u_acc_re1's, at 1.63 mm, stays in the tree.
 set read_centres {}
 set read_registers {}
 foreach head $memory_heads {
@@ -137,6 +150,7 @@ foreach head $memory_heads {
   foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
     set register [sta::sta_to_db_inst [get_cells -of_objects $end]]
     dict set read_registers [$register getName] 1
+    dict lappend port_reads [$head getName] [$register getName]
     set box [$register getBBox]
     lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
     lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -146,18 +160,77 @@ foreach head $memory_heads {
     [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
 }
 
-set feed_reach 800.0
-set fed 0
+set feed_reach 1100.0
+set fed_heads {}
 dict for { name centre } $read_centres {
   set head [$block findInst $name]
   lassign $centre x y
   lassign [$head getLocation] head_x head_y
   if { (abs($head_x - $x) + abs($head_y - $y)) / double($dbu) > $feed_reach } { continue }
-  tree_cell sky130_fd_sc_hd__clkbuf_16 ${name}_feed [list [list [$head findITerm A] 0 0]] $root_net \
-    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]
-  incr fed
+  $head swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  $head setLocation $x $y
+  dict set fed_heads $name 1
 }
+set fed [dict size $fed_heads]
 puts "memories fed from among their read registers: $fed of [dict size $read_centres]"
+
+# Read groups. Each fed memory's feed and the gate copies and leaf buffers of its read
+# registers hang on leaf drivers of their own, so that the memory and its latest read
+# register share the tree down to the last level. Grouped by place alone, they parted at
+# the scan mux for some memories, and the 5% of variation on both branches then asked up
+# to 0.1 ns more read margin at the fast corner (0.27 ns of insertion at the slow corner).
+# Memories whose read registers share cells form one group.
+set reader {}
+dict for { name registers } $port_reads {
+  if { ![dict exists $fed_heads $name] } { continue }
+  foreach register $registers { dict lappend reader $register $name }
+}
+set read_cells {}
+foreach term [$root_net getITerms] {
+  if { [$term isOutputSignal] } { continue }
+  set inst [$term getInst]
+  if { [[$inst getMaster] isBlock] || [string match *_delay* [$inst getName]] } { continue }
+  set ports {}
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } { continue }
+    foreach sink [[$output getNet] getITerms] {
+      set register [[$sink getInst] getName]
+      if { [$sink isInputSignal] && [dict exists $reader $register] } {
+        set ports [lsort -unique [concat $ports [dict get $reader $register]]]
+      }
+    }
+  }
+  if { [llength $ports] > 0 } { lappend read_cells [list $term $ports] }
+}
+set read_groups {}
+foreach entry $read_cells {
+  lassign $entry term ports
+  set merged [list [list $ports [list $term]]]
+  set kept {}
+  foreach group $read_groups {
+    lassign $group group_ports group_terms
+    if { [llength [lmap port $ports { if { $port in $group_ports } { set port } else { continue } }]] > 0 } {
+      lassign [lindex $merged 0] merged_ports merged_terms
+      set merged [list [list [lsort -unique [concat $merged_ports $group_ports]] [concat $merged_terms $group_terms]]]
+    } else {
+      lappend kept $group
+    }
+  }
+  set read_groups [concat $kept $merged]
+}
+set index 0
+foreach group $read_groups {
+  lassign $group ports terms
+  foreach port $ports { lappend terms [[$block findInst $port] findITerm A] }
+  set members [lmap term $terms {
+    set box [[$term getInst] getBBox]
+    list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }]
+  foreach part [split_group $members 12 [expr { 250 * $dbu }]] {
+    tree_cell sky130_fd_sc_hd__buf_16 clk_core_read[incr index] $part $root_net {*}[centre $part]
+  }
+}
+puts "read groups: [llength $read_groups] for $fed memory ports, on $index leaf drivers"
 
 set sinks [lmap term [$root_net getITerms] {
   if { [$term isOutputSignal] } { continue }

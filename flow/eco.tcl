@@ -1,5 +1,13 @@
-# ECO on the routed database: the last setup, hold and slew violations
-read_db $::env(STAGE_DIR)/route.odb
+# ECO on the routed database: the last setup, hold and slew violations, in two rounds. The
+# first starts from the routed database, the second from the first's, each with the open
+# antenna checker's findings on the DEF before it. Rerouting in the first round left a
+# net 0.5 ns short of setup at ss and a memory input over the antenna limit of the open
+# checker, which the layout tool's own checker passed (trial t8j and the first sign-off
+# of commit 340c64e).
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set first [expr { $from eq "route" }]
+read_db $::env(STAGE_DIR)/$from.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/common.sdc
@@ -24,7 +32,7 @@ proc corner_slack { corner delay } {
 
 # Timing on the routed wires
 foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_DIR)/route_$corner.spef
+  read_spef -corner $corner $::env(STAGE_DIR)/${from}_$corner.spef
 }
 puts "timing before the ECO"
 foreach corner { slow fast } {
@@ -42,11 +50,13 @@ foreach inst [$block getInsts] {
   if { [string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]] } { odb::dbInst_destroy $inst }
 }
 
-# Memory delays on the extracted wires, with 0.02 ns in hand, first to the shortest tail that
-# serves and then longer where still short. The heads and the tails' new cells count as
-# changed below, and the tails' short nets have no parasitics until they are routed.
+# Memory delays on the extracted wires, with 0.02 ns in hand, to the shortest tail that
+# serves; then the early clock leaves, and the tails again, in the end longer only where
+# still short. The second round only lengthens tails that are still short. The new cells and the heads count as changed below, and their new nets have
+# no parasitics until they are routed.
 global_route -start_incremental
 source flow/memory_delays.tcl
+source flow/clock_lift.tcl
 set heads {}
 foreach inst [$block getInsts] {
   if { [regexp {_clk[01]_delay$} [$inst getName]] } {
@@ -54,9 +64,12 @@ foreach inst [$block getInsts] {
     dict set rung [$inst getName] [tail_rung $inst]
   }
 }
-set tail_cells {}
-for { set round 0 } { $round < 2 } { incr round } {
-  set tail_cells [concat $tail_cells [size_tails $heads 0.02 [expr { $round == 0 }]]]
+if { $first } {
+  set tail_cells [size_tails $heads 0.02 1]
+  lift_early_leaves 0.6
+  set tail_cells [concat $tail_cells [size_tails $heads 0.02 1] [size_tails $heads 0.02 0]]
+} else {
+  set tail_cells [size_tails $heads 0.02 0]
 }
 puts "ECO: [llength $tail_cells] heads and cells in new memory tails"
 
@@ -65,7 +78,7 @@ puts "ECO: [llength $tail_cells] heads and cells in new memory tails"
 set diodes {}
 set net NULL
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set report [open $::env(STAGE_DIR)/route_antennas.rpt]
+set report [open $::env(STAGE_DIR)/${from}_antennas.rpt]
 foreach line [split [read $report] "\n"] {
   if { [regexp {^Net: (\S+)} $line -> net_name] } { set net [$block findNet $net_name] }
   if { [regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name] && $net ne "NULL" } {
@@ -76,7 +89,7 @@ foreach line [split [read $report] "\n"] {
       set edge [$inst getBBox]
       set y [expr { $y - [$edge yMin] < [$edge yMax] - $y ? [$edge yMin] - 4 * [$block getDbUnitsPerMicron] : [$edge yMax] + [$block getDbUnitsPerMicron] }]
     }
-    set diode [odb::dbInst_create $block $diode_master "[regsub -all {[][]} [$net getName] _]_antenna[llength $diodes]"]
+    set diode [odb::dbInst_create $block $diode_master "[regsub -all {[][]} [$net getName] _]_${to}_antenna[llength $diodes]"]
     [$diode findITerm DIODE] connect $net
     $diode setLocation [$box xMin] $y
     $diode setPlacementStatus PLACED
@@ -178,7 +191,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     if { [dict exists $chosen $pin] } { continue }
     dict set chosen $pin $master
     lappend delayed [insert_buffer -load_pins [get_pins $pin] -buffer_cell $master \
-      -buffer_name shift_delay_[llength $delayed] -net_name shift_delay_[llength $delayed]_net]
+      -buffer_name ${to}_shift_delay_[llength $delayed] -net_name ${to}_shift_delay_[llength $delayed]_net]
     puts [format "ECO: %s short by %.3f ns in shift, %s at %s" $end $short $master $pin]
   }
   puts "ECO: round $round, [dict size $chosen] shift delay cells"
@@ -218,7 +231,7 @@ global_route -end_incremental
 puts "ECO: [dict size $touched] nets routed again"
 if { [dict size $touched] > 0 } {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(STAGE_DIR)/${to}_drc.rpt -verbose 1
 }
 
 # Decaps and fill again
@@ -226,20 +239,20 @@ source flow/fill.tcl
 
 # Final timing and checks
 source flow/extract.tcl
-extract_corners $::env(STAGE_DIR)/eco
+extract_corners $::env(STAGE_DIR)/$to
 puts "timing after the ECO"
 foreach corner { slow fast } {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
-    -fields { slew cap fanout } -digits 3 > $::env(STAGE_DIR)/eco_setup_$corner.rpt
+    -fields { slew cap fanout } -digits 3 > $::env(STAGE_DIR)/${to}_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 \
-    > $::env(STAGE_DIR)/eco_hold_$corner.rpt
+    > $::env(STAGE_DIR)/${to}_hold_$corner.rpt
   puts [corner_slack $corner max]
   puts [corner_slack $corner min]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/eco_drv.rpt
-check_antennas -report_file $::env(STAGE_DIR)/eco_antenna.rpt
-detailed_route -check_only -output_drc $::env(STAGE_DIR)/eco_drc_final.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/${to}_drv.rpt
+check_antennas -report_file $::env(STAGE_DIR)/${to}_antenna.rpt
+detailed_route -check_only -output_drc $::env(STAGE_DIR)/${to}_drc_final.rpt
 report_design_area
 
-write_db $::env(STAGE_DIR)/eco.odb
-write_def $::env(STAGE_DIR)/eco.def
+write_db $::env(STAGE_DIR)/${to}.odb
+write_def $::env(STAGE_DIR)/${to}.def

@@ -3,9 +3,9 @@ source flow/clock_paths.tcl
 # Memory delays. A memory whose clock does not trail its latest read register by that
 # register's hold time, 5% of the latency below the point that the two share in the tree,
 # and the hold uncertainty, with some time in hand, at either corner, gets a longer tail of
-# inverters behind the small buffer at its clock pin. Each entry is a tail and what it adds
-# (ns) at the slow and the fast corner, as route-7's routed tails measured them (the tails
-# of six clkinv_2 and eight clkinv_2 are interpolated). Every rung adds about 2.7 times as
+# inverters behind its head. Each entry is a tail and what it adds (ns) at the slow and the
+# fast corner, as route-7's routed tails measured them (the tails of six clkinv_2 and eight
+# clkinv_2 are interpolated). Every rung adds about 2.7 times as
 # much at the slow corner as at the fast one.
 set tails {
   {} 0.0 0.0
