@@ -1,8 +1,8 @@
 # Early clock leaves on the routed wires
 
-# The tree is balanced on the placed wires, and routed, the earliest leaves came up to
-# 0.2 ns sooner than the balance saw (trial t8d), below the skew window that the latest
-# memory sets. Each gate copy or leaf buffer whose registers are clocked more than the window
+# The tree is balanced on the placed wires, and routed, the earliest register came 0.12 ns
+# sooner than the balance saw (trial t8d), below the skew window that the latest memory
+# sets. Each gate copy or leaf buffer whose registers are clocked more than the window
 # ahead of the latest memory gets a delay cell in front, where the memories that trail its
 # registers can move as far and stay within the latest. Delays are the routed cells' at the
 # slow corner, with the constraints' 5% derate. Returns the new cells.

@@ -199,21 +199,26 @@ for { set round 0 } { $round < 4 } { incr round } {
 if { [llength $delayed] > 0 } { set_dont_touch $delayed }
 use_mode rate_a
 
+# Only the cells locked here are unlocked after legalization. The taps come fixed from the
+# floorplan, and unlocked by the first round, the second round's repairs moved 147 of them,
+# which left 646 cells too far from a tap at sign-off (trial t8k's first sign-off).
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
     && [lsearch -exact $tail_cells $inst] < 0 } {
-    if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   } else {
     lappend changed $inst
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "ECO: [llength $changed] cells new or resized"
 
 # Nets whose pins changed or moved lose their wires and are routed again.
