@@ -100,9 +100,9 @@ First review
      - A designed root path and spine within 3.6 ns, clock gates at branch points, and an
        own script measuring insertion and skew in both rates.
      - ``scripts/check_clock_tree.tcl`` (``make check-clocks``) on every routed database,
-       and the output budget in the sign-off. In route-6 the outputs meet their budget,
-       and insertion and skew are still missed (4.15 ns and 0.81 ns at ss, set by the
-       memories' offsets), listed in signoff/pending.
+       and the output budget in the sign-off. In route-6 the outputs met their budget,
+       and insertion and skew were missed (4.15 ns and 0.81 ns at ss, set by the
+       memories' offsets). In route-8 both are met: 3.815 ns and 0.584 ns at ss.
    * - R12
      - The cells limit of 180,000 is twice the estimate, so a much larger synthesis would
        pass it and need about 7.9 mm2.
@@ -136,6 +136,8 @@ Second review
        margin at both corners. In route-5 the register port's reads of u_acc_im1,
        u_acc_pw0 and u_acc_re1 missed (worst -0.184 ns at ss). With a read register beside
        each accumulator bank every margin is met in route-6 (the least +0.001 ns at ff).
+       In route-8 each memory shares its read registers' leaf drivers, and every margin
+       is met with the least +0.011 ns at ff.
    * - S2
      - Words left in the stream at a disable, or a finished dwell still in the pipeline,
        came out after the next enable and swapped the axes from there on.

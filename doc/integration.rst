@@ -121,14 +121,13 @@ have a typical Liberty view only, so every model is an estimate.
 Known limits
 ------------
 
-The sign-off command passes the block (route-7), and one of our own checks still fails,
-the clock tree check. Each open item stands in signoff/pending with its figure, and the
-README's status and release note list them with the run that gave each. The ones that
-touch integration are these.
+The sign-off command passes the block (route-8), and every one of our own checks passes,
+the clock tree check among them. Nothing stands in signoff/pending. The limits that touch
+integration are these.
 
-* clk_core's insertion and skew exceed the specification's 4.0 ns and 0.6 ns, set by the
-  memories' clock offsets. Port budgets and internal timing are met regardless, since the
-  sign-off times the real tree.
+* clk_core's skew (0.584 ns at ss) and the least memory read margin (0.011 ns at ff) have
+  little to spare. They hold for this layout; a change to the tree, the placement or the
+  routing is judged again by the clock tree check.
 * A power-up reset shorter than six cycles of the running clock, with the other clock held
   low, leaves that side's gate enable and ``core_rst_n`` unknown until the switch finds the
   clock stopped, up to eight cycles of the running clock after ``rst_core_n`` rises (see
@@ -136,4 +135,4 @@ touch integration are these.
   ``err_valid`` and ``dif_sel`` among them, may hold their power-up values until that core
   reset comes.
 * A clock that stops high is not handled.
-* Power (about 493 mW) and IR drop rest on the memories' typical view and are estimates.
+* Power (about 494 mW) and IR drop rest on the memories' typical view and are estimates.

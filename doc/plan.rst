@@ -417,45 +417,53 @@ the die. From there an H-tree of three levels (buf_16, clkinv_16, buf_16) splits
 into quadrants twice, each cell driving at most four of the next, and the last level's
 cells stand among groups of at most twelve sinks within 150 um. Those sinks are copies of
 the units' clock gates, one for each group of ten registers within 50 um, leaf buffers for
-free registers, and the memories' feeds. A balance step then puts delay cells in front of
-the leaf drivers and last cells that are clocked well ahead of the latest.
+free registers, and the heads of memories that are only written. A balance step then puts
+delay cells in front of the leaf drivers and last cells that are clocked well ahead of the
+latest.
 
 A macro's read data is valid only until just after the rising edge that follows the read,
 and static timing launches it from the falling edge, so its hold check shows about half a
 cycle of margin and misses the real hazard. The read register's clock must therefore arrive
 no later than its macro's, by at least the register's hold time, the hold uncertainty and
-5% of both clock paths below the point they share. Each memory's clock is therefore fed
-from a buffer among its read registers that shares their leaf driver, so that the shared
-part reaches the last level, and a tail of inverters beside the memory's pin adds what the
-fast corner still asks for. A memory more than 800 um from its read registers joins the
-tree at its own pin instead, since a feed over that distance clocked those reads past
-their half cycle. With a read register beside each accumulator bank, 20 of the 23 read
-ports are fed so in route-7.
-Our own script checks every margin at ss and ff.
+5% of both clock paths below the point they share. That offset costs about 2.7 times as
+much at ss as it gives at ff for each clock buffer and inverter we looked up in the kit's
+Liberty, so it is kept to what the fast corner asks, and the memories and their read
+registers are placed early in the skew window:
 
-The measured figures are those of route-7 at ss, from ``make check-clocks``:
+* Each memory's head, a clkbuf_16, stands at the centre of its read registers and drives
+  the wire to the memory's pin, where a tail of inverter pairs adds what the margin still
+  asks. The head and the gate copies and leaf buffers of those registers hang on leaf
+  drivers of their own, so the memory shares every level of the tree with them. Ports
+  whose registers share gate copies form one group.
+* A memory more than 1.1 mm from its read registers keeps its head in the tree by its own
+  pin, since one clkbuf_16 over 1.9 mm gave a 1.72 ns edge (trial r5c). Only the register
+  port's read of u_acc_re1 (1.63 mm) is so in route-8; 22 of the 23 read ports are fed.
+* The balance leaves the read registers 0.3 ns ahead of the latest register.
+* The ECO sizes each tail, shorter or longer, to the shortest one that meets both corners
+  with 0.02 ns in hand, on the routed wires. It then lifts each clock leaf whose registers
+  routing left more than the skew window ahead of the latest memory by a delay cell, where
+  the memories behind them can follow and stay within the latest, and sizes the tails again.
+
+Our own script checks every margin at ss and ff, and insertion and skew over every sink.
+The measured figures are those of route-8 at ss, from ``make check-clocks``:
 
 ================================= ======== =======================================================
 Part of the path                  Budget   Measured
 ================================= ======== =======================================================
-pin to the scan mux's output      1.2 ns   1.096 ns (rate_a), 1.116 ns (rate_b)
-spine and tree levels             1.8 ns   2.112 ns at the latest sink, 1.851 at the earliest
-gates, leaf cells, feeds, tails   0.6 ns   1.016 ns at the latest sink (a memory's tail), 0.396 at the earliest
-insertion, every sink             4.0 ns   4.224 ns (rate_a), 4.245 ns (rate_b), at u_acc_pw0's clk1
-skew, every sink                  0.6 ns   0.881 ns in both rates
-read margins, 14 memories         met      met at ss; at ff u_coef0 0.036 ns and u_acc_re1 0.017 ns short
+pin to the scan mux's output      1.2 ns   1.094 ns (rate_a), 1.112 ns (rate_b)
+spine and tree levels             1.8 ns   1.810 ns at the latest sink, 1.548 at the earliest
+gates, leaf cells, heads, tails   0.6 ns   0.893 ns at the latest sink (a head and a tail of eight), 0.571 at the earliest
+insertion, every sink             4.0 ns   3.797 ns (rate_a), 3.815 ns (rate_b), at u_acc_re1's clk0
+skew, every sink                  0.6 ns   0.584 ns in both rates
+read margins, 14 memories         met      met at ss and ff; the least is u_coef0's, 0.011 ns at ff
 ================================= ======== =======================================================
 
-The root meets its budget. The first level of the tree is slower than planned, because its
-cells at the middle of the die drive 1.3 mm of wire to the quadrants' centres with the
-spine's 0.6 ns edge at their input, and the memories' feeds and tails then set both the
-insertion and the skew, which stay open (runs/trials-5.rst to runs/trials-7.rst). The tails
-are sized for the fast corner, where a memory stands only 0.1 to 0.2 ns after its read
-registers, and they cost about twice as much at ss. Two tails of route-7 stay short at ff,
-because a longer tail would take more of the half-cycle read's setup at ss than it has.
-The root is 0.05 ns longer than in trial t7b. The one change to it since is the clkbuf_16
-that now drives the switch's flops from each clock pin, whose larger input load we take to
-be the cause; this was not measured apart (runs/trials-7.rst).
+The root meets its budget. The latest sink is the one memory port that is not fed, whose
+tail of eight adds what its read margin asks for, so its last segment is over the plan's
+0.6 ns while its insertion and the skew meet their targets. The skew is 0.016 ns inside its
+limit and the least read margin 0.011 ns, so a change to the tree, the placement or the
+routing is judged again by the clock tree check (runs/trials-5.rst to runs/trials-8.rst
+give the attempts that led here).
 
 Timing budgets at the ports
 ---------------------------

@@ -31,6 +31,18 @@ trials-7.rst    1f96bd6  ECO (t7a)     +0.049   0.000    +0.163    none      0 r
 trials-7.rst    77b1c5b  ECO (t7b)     +0.049   0.000    +0.163    none      0 router  6.379
 trials-7.rst    1f96bd6  ECO (t7c)     +0.111   0.000    +0.168    none      0 router  6.379
 route-7.rst     dcc4dac  sign-off      +0.115   0.000    +0.102    none      0 (deck)  6.379
+trials-8.rst    34e1bbe  ECO (t8a)     +0.020   0.000    +0.138    none      0 router  6.379
+trials-8.rst    34e1bbe  ECO (t8b)     +0.101   0.000    +0.139    none      0 router  6.379
+trials-8.rst    34e1bbe  ECO (t8c)     +0.065   0.000    +0.142    none      0 router  6.379
+trials-8.rst    340c64e  ECO (t8d)     +0.054   0.000    +0.142    none      0 router  6.379
+trials-8.rst    340c64e  ECO (t8e)     -0.159   -1.010   +0.140    none      0 router  6.379
+trials-8.rst    340c64e  ECO (t8g)     -0.003   -0.003   +0.167    none      0 router  6.379
+trials-8.rst    340c64e  ECO (t8h)     +0.072   0.000    +0.142    none      0 router  6.379
+trials-8.rst    340c64e  ECO (t8i)     +0.128   0.000    +0.150    none      0 router  6.379
+trials-8.rst    340c64e  ECO (t8j)     -0.506   -1.028   +0.145    none      0 router  6.379
+trials-8.rst    1879576  ECO (t8k)     +0.075   0.000    +0.145    none      0 router  6.379
+trials-8.rst    ba4dfa3  ECO (t8l)     +0.083   0.000    +0.145    none      0 router  6.379
+route-8.rst     ba4dfa3  sign-off      +0.176   0.000    +0.092    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -45,6 +57,10 @@ hold is in shift at ff. In t6b the hold figure is the sign-off command's on its 
 In route-6 both slack figures are the sign-off command's, whose verdict was SIGNOFF PASS.
 t7c was built from 1f96bd6 with the memory tails left out, and not kept.
 In route-7 both slack figures are the sign-off command's, whose verdict was SIGNOFF PASS.
+t8d is commit 340c64e and t8k commit 1879576; t8e to t8j were built from 340c64e with the
+changes that 1879576 made or with ones it left out (runs/trials-8.rst).
+t8l is commit ba4dfa3. In route-8 both slack figures are the sign-off command's, whose
+verdict was SIGNOFF PASS, and every own check passed.
 
 RTL freeze
 ----------
