@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, by working
-concrete cases through it. Each row below is a fault that was shown with a failing case,
+The plan was reviewed twice against the requirements before design work, and its clock
+tree again after route-8, by working concrete cases through it. Each row below is a fault that was shown with a failing case,
 the change that followed, and the test or run that covers it. A row whose cover does not
 exist yet says so.
 
@@ -183,6 +183,60 @@ Second review
        stopped while its side runs) on the RTL and, by ``make switch-netlist``, on the
        routed netlist without delays and with the routed delays at ss and ff; bench run
        ``oneclock``. The unknown outputs at power-up that the routed delays showed are V2.
+
+Review of the clock tree of route-8
+-----------------------------------
+
+The clock tree section of the plan was reviewed again once route-8 had changed it, by a
+reviewer who had no part in it and had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The specification gives its targets at ss with OCV. The plan's insertion and skew
+       are the tree's own delays. With the 5% derate, late on the latest sink's branch and
+       early on the earliest's below the spine inverter they share, skew is 0.78 ns, and
+       insertion in rate_b is 1.05 x 3.815 = 4.006 ns, both over.
+     - medium
+     - None yet. We measure insertion and skew as the tree's delays at ss and take the
+       derate into every read margin, where it bears on a path. Which reading the
+       specification intends is open, and listed in the README and the release note.
+     - ``make check-clocks`` gives the figures without the derate only. No script checks
+       the derated figures.
+   * - T2
+     - The plan put each accumulator bank's register-port read register beside its bank.
+       In route-8 those of u_acc_re0, u_acc_im1 and u_acc_re1 stand 0.80, 1.02 and
+       1.63 mm from their banks. u_acc_re1's port is then too far to be fed, its tail of
+       eight makes it the latest sink, and its 32 read bits cross 1.63 mm in half a cycle.
+     - medium
+     - None yet. The plan now says where they stand. A placement region for each of those
+       registers beside its bank is the fix.
+     - The read margin of u_acc_re1 in ``make check-clocks`` (route-8: 0.029 ns to spare
+       at ff) and its read paths' setup in the sign-off (met). No script checks the
+       distance.
+   * - T3
+     - The ECO lengthens tails and lifts clock leaves after routing. Each moves clock
+       arrivals and takes hold slack from the paths into the memory's input pins or the
+       lifted registers, and setup from the paths out of the lifted registers.
+     - low
+     - No change. Each ECO round repairs setup and hold after its clock changes, and the
+       second round starts from the first's extracted wires.
+     - The sign-off's setup and hold in every mode at ss, tt and ff (route-8: +0.176 and
+       +0.092 ns).
+   * - T4
+     - The plan's H-tree read as one cell per node, which cannot reach about 2,000 gate
+       copies. The spine and tree's 1.810 ns against their 1.8 ns budget was not named.
+     - low
+     - The plan now gives each level's cell count (40, 128 and 377, and 25 drivers of
+       read groups) and names the 0.010 ns over budget.
+     - The plan's clock tree section.
 
 Found in verification
 ---------------------

@@ -128,6 +128,9 @@ integration are these.
 * clk_core's skew (0.584 ns at ss) and the least memory read margin (0.011 ns at ff) have
   little to spare. They hold for this layout; a change to the tree, the placement or the
   routing is judged again by the clock tree check.
+* Insertion and skew are the tree's own delays at ss. With the 5% OCV derate applied to the
+  branches that the latest and earliest sinks do not share, skew would be 0.78 ns and
+  insertion in rate_b 4.006 ns (design review, row T1).
 * A power-up reset shorter than six cycles of the running clock, with the other clock held
   low, leaves that side's gate enable and ``core_rst_n`` unknown until the switch finds the
   clock stopped, up to eight cycles of the running clock after ``rst_core_n`` rises (see

@@ -205,9 +205,11 @@ bin                 {weight, floor} per bin           in last frames      regist
 No macro is read on port 1 and written on port 0 at the same address in one cycle. A
 register write to coef or bin waits one cycle when its address equals that cycle's port-1
 read address. A register-port read of an accumulator bank lands first in a 32-bit register
-beside that bank and reaches the shared read register a cycle later, because the macro's
-read data is lost at its next rising edge and one register could not sit near all six
-banks. Only a typical Liberty view of the macro exists, so every figure that rests
+of its own for that bank and reaches the shared read register a cycle later, because the
+macro's read data is lost at its next rising edge and one register could not sit near all
+six banks. Placement does not keep those registers beside their banks. In route-8 those of
+u_acc_re0, u_acc_im1 and u_acc_re1 stand 0.80, 1.02 and 1.63 mm from the banks' clock
+pins, so their clocks and read paths span that distance (see Clock tree). Only a typical Liberty view of the macro exists, so every figure that rests
 on the macros' timing or power is an estimate, derated by 10% in timing.
 
 The macros must keep their contents over a core reset. The clock switch therefore stops
@@ -414,8 +416,10 @@ As built, the root is the clock switch's two latch gates, a NAND of their invert
 (an OR's falling edge is twice as slow as its rising one) and the scan mux, a mux2_8, all
 fixed beside the clock pins. Two clkinv_16 cells there drive the spine to the middle of
 the die. From there an H-tree of three levels (buf_16, clkinv_16, buf_16) splits the core
-into quadrants twice, each cell driving at most four of the next, and the last level's
-cells stand among groups of at most twelve sinks within 150 um. Those sinks are copies of
+into quadrants twice. Each node holds as many cells as its children need, each cell driving
+at most four of the next, and the last level's cells stand among groups of at most twelve
+sinks within 150 um. In route-8 the levels hold 40, 128 and 377 cells, and 25 more drive
+the memories' read groups below. Those sinks are copies of
 the units' clock gates, one for each group of ten registers within 50 um, leaf buffers for
 free registers, and the heads of memories that are only written. A balance step then puts
 delay cells in front of the leaf drivers and last cells that are clocked well ahead of the
@@ -460,7 +464,11 @@ read margins, 14 memories         met      met at ss and ff; the least is u_coef
 
 The root meets its budget. The latest sink is the one memory port that is not fed, whose
 tail of eight adds what its read margin asks for, so its last segment is over the plan's
-0.6 ns while its insertion and the skew meet their targets. The skew is 0.016 ns inside its
+0.6 ns, and its spine and tree 0.010 ns over theirs, while its insertion and the skew meet
+their targets. Insertion and skew are the tree's own delays at ss, without the 5% OCV
+derate, which goes into each read margin instead. Read with the derate, late on the
+latest sink's branch and early on the earliest's below the spine inverter that they share,
+skew would be 0.78 ns, and insertion in rate_b 4.006 ns (the design review, row T1). The skew is 0.016 ns inside its
 limit and the least read margin 0.011 ns, so a change to the tree, the placement or the
 routing is judged again by the clock tree check (runs/trials-5.rst to runs/trials-8.rst
 give the attempts that led here).
