@@ -1,12 +1,11 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of ``mpt_top`` is the commit that adds this note, the same as commit dcc4dac
+Release 1.3 of ``mpt_top`` is the commit that adds this note, the same as commit ba4dfa3
 in every file that builds the layout (RTL, constraints, flow, tools and Makefile). Its
-layout is the one that ``make signoff`` built from a clean checkout of dcc4dac in route-7
-(runs/route-7.rst). Later commits of the release changed only documents, records and
-signoff/pending. The sign-off command passes it, and one of our own checks, the clock tree
-check, still fails, so it is not yet signed off against every target of the specification.
+layout is the one that ``make signoff`` built from a clean checkout of ba4dfa3 in route-8
+(runs/route-8.rst). Later commits of the release changed only documents, records and
+signoff/pending. The sign-off command passes it, and every one of our own checks passes.
 
 Hand-off views
 --------------
@@ -33,39 +32,52 @@ mpt_top_MODE_CORNER.lib    timing models for rate_a, rate_b and shift at ss, tt 
 Each model is written in a session of its own, one corner at a time, from the mode's
 constraints without the driving cell. The memories have only a typical view, so every
 model is marked as an estimate. doc/integration.rst says what the models leave out.
-``make views`` was not run on route-7's build; release 1.1's views came from route-6.
+``make views`` ran on route-8's build in 51 s: the abstract has 188 signal pins and VDD
+and VSS on met5, with the keep-out closed on 11 layers, and all nine models read back with
+188 pins.
 
-Continuous integration was not run on a clean clone of this release before it landed;
-release 1.1's commit 42e55cb passed it in 31 minutes.
+Continuous integration (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+0b2db2e, which has the layout files of ba4dfa3, in 17 minutes.
 
 Sign-off
 --------
 
-route-7 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, crossings
-(19 of 19), parasitics, electrical, clocks, setup and hold in every mode and corner (worst
-+0.115 and +0.102 ns), the output budgets, power and IR drop, the bench on RTL and both
-netlists, coverage, mutants and equivalence. Of our own checks, the floorplan check, the
-routing gate, the scan shift through all 16 chains, the four-state check, the switch's
-tests with skewed resets and with the routed delays, and the equivalence of both netlists
-passed. The clock tree check failed.
+route-8 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, placement,
+crossings (19 of 19), parasitics, electrical, clocks, setup and hold in every mode and
+corner (worst +0.176 and +0.092 ns), the output budgets, power and IR drop, the bench on
+RTL and both netlists, coverage, mutants and equivalence. Every own check passed: the
+floorplan check, the routing gate, the clock tree check (insertion 3.815 ns, skew
+0.584 ns, every read margin met), the scan shift through all 16 chains, the four-state
+check, the switch's tests with skewed resets and with the routed delays, and the
+equivalence of both netlists.
 
-``signoff run --release`` was not run on this release.
+``signoff run --release`` ran on the same build afterwards, with signoff/pending empty as in
+this release, and gave **SIGNOFF PASS** with 29 checks passed: the 28 above and the record
+check, which compared the figures with runs/signoff.csv. It took 45 minutes.
 
 Open items
 ----------
 
-Every open item stands in signoff/pending with its figure.
+Nothing stands in signoff/pending.
 
-* clk_core insertion 4.224 ns and skew 0.881 ns at ss (targets 4.0 and 0.6), and the read
-  margins of u_coef0 and u_acc_re1 0.036 and 0.017 ns short at ff, from our own clock
-  tree check.
 * A power-up reset shorter than six cycles of the running clock, with the other clock
   held low, still leaves that side unknown until the switch finds the clock stopped
   (doc/integration.rst).
-* Power (493 mW) and IR drop (with every met5 pin fed) rest on the memories'
+* Power (494 mW) and IR drop (with every met5 pin fed) rest on the memories'
   typical view and are estimates.
 * The mutant in the register port's bank decode stays listed, not proved
   (tests/mutants/README.rst).
+* The skew and the least read margin have 0.016 and 0.011 ns to spare.
+* Insertion and skew are measured without the 5% OCV derate; with it on the unshared
+  branches, skew would be 0.78 ns and insertion in rate_b 4.006 ns (design review, T1).
+* The register port's read registers of u_acc_re0, u_acc_im1 and u_acc_re1 stand 0.80 to
+  1.63 mm from their banks, not beside them as the plan meant (design review, T2).
+
+Release 1.2
+-----------
+
+Release 1.2 was commit ef9ec11, with route-7's layout from commit dcc4dac. It gave SIGNOFF PASS with 28 checks passed; the clock tree check failed (insertion
+4.245 ns, skew 0.881 ns, two read margins short at ff; runs/route-7.rst).
 
 Release 1.1
 -----------
