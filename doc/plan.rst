@@ -448,30 +448,47 @@ registers are placed early in the skew window:
   routing left more than the skew window ahead of the latest memory by a delay cell, where
   the memories behind them can follow and stay within the latest, and sizes the tails again.
 
-Our own script checks every margin at ss and ff, and insertion and skew over every sink.
-The measured figures are those of route-8 at ss, from ``make check-clocks``:
+Insertion and skew are read as the timer reads clock latency and skew under OCV, since
+the specification gives every target at ss with OCV:
 
-================================= ======== =======================================================
-Part of the path                  Budget   Measured
-================================= ======== =======================================================
-pin to the scan mux's output      1.2 ns   1.094 ns (rate_a), 1.112 ns (rate_b)
-spine and tree levels             1.8 ns   1.810 ns at the latest sink, 1.548 at the earliest
-gates, leaf cells, heads, tails   0.6 ns   0.893 ns at the latest sink (a head and a tail of eight), 0.571 at the earliest
-insertion, every sink             4.0 ns   3.797 ns (rate_a), 3.815 ns (rate_b), at u_acc_re1's clk0
-skew, every sink                  0.6 ns   0.584 ns in both rates
-read margins, 14 memories         met      met at ss and ff; the least is u_coef0's, 0.011 ns at ff
-================================= ======== =======================================================
+* Insertion at a sink is its clock arrival from the clk_a or clk_b pin with the late
+  derate (1.05 on every cell and wire), memories included.
+* Skew is taken over every pair of clk_core sinks. It is the late arrival at one less the
+  early arrival (0.95) at the other, less the pessimism of the path the two share, which is
+  the late less the early arrival at the output of the last cell they share.
 
-The root meets its budget. The latest sink is the one memory port that is not fed, whose
-tail of eight adds what its read margin asks for, so its last segment is over the plan's
-0.6 ns, and its spine and tree 0.010 ns over theirs, while its insertion and the skew meet
-their targets. Insertion and skew are the tree's own delays at ss, without the 5% OCV
-derate, which goes into each read margin instead. Read with the derate, late on the
-latest sink's branch and early on the earliest's below the spine inverter that they share,
-skew would be 0.78 ns, and insertion in rate_b 4.006 ns (the design review, row T1). The skew is 0.016 ns inside its
-limit and the least read margin 0.011 ns, so a change to the tree, the placement or the
-routing is judged again by the clock tree check (runs/trials-5.rst to runs/trials-8.rst
-give the attempts that led here).
+Both are judged at ss in rate_a and rate_b. Our own script (``make check-clocks``) prints
+them beside the raw figures and the segments of the latest and the earliest sink, and
+checks every read margin at ss and ff on the same derated reading.
+
+Because the derate covers the whole path, raw insertion must stay within 4.0 / 1.05 =
+3.81 ns at the latest sink, and within 3.76 ns to keep 0.05 ns in hand. For two sinks a
+and b that part after a shared arrival c, the derated skew is
+
+   (a - b) + 0.05 (a - c) + 0.05 (b - c)
+
+with raw arrivals. Every pair counts, so c is the point where the tree fans out over the
+whole die. In route-8 that is the scan mux's output (1.09 ns in rate A), because the two
+spine inverters beside it each feed half of the die. With the latest sink at 3.80 ns and
+the earliest at 3.21, the branches add 0.24 ns to the raw 0.58 ns, so route-8 misses with
+0.81 ns. With a shared path to 1.1 ns and the latest sink at 3.71 ns, the derated skew
+stays within 0.55 ns (0.05 in hand) only if the earliest sink is no sooner than 3.40 ns,
+a raw window of 0.31 ns:
+
+============================================ ==================== ===================
+Figure (ss, rate A, raw arrivals)            route-8              Budget
+============================================ ==================== ===================
+shared path to the fan-out (c)               1.09 ns              1.09 ns or more
+latest sink (a), memories included           3.80 ns              3.71 ns
+earliest sink (b)                            3.21 ns              3.40 ns
+raw window (a - b)                           0.58 ns              0.31 ns
+derated insertion, rate B                    4.01 ns              3.95 ns
+derated skew                                 0.81 ns              0.55 ns
+============================================ ==================== ===================
+
+Each nanosecond of tree below c costs 0.1 ns of derated skew, and a memory's offset costs
+about 2.7 times as much at ss as it gives at ff, so the window has to hold the memories'
+offsets behind their read registers and little else.
 
 Timing budgets at the ports
 ---------------------------
