@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Equivalence of a mutated RTL copy to the original:
 #   tools/mutant_equivalence.sh WORK TOP ORIGINAL_DIR MUTANT_DIR [clock=N] [reset=N] [held=N] [model=FILE box=MODULE]
-# Resets are active low and held inputs are tied to 0. Exit 0 only for a proof.
+#     [wrapper=FILE] [unset=coupled]
+# Resets are active low and held inputs are tied to 0. A wrapper is read into both designs
+# as it stands, and TOP may name it. Exit 0 only for a proof.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +20,9 @@ clocks=()
 resets=()
 held=()
 model=""
+wrappers=()
 boxes=()
+unset=fixed
 for word in "$@"; do
   case $word in
     clock=*) clocks+=("${word#clock=}") ;;
@@ -26,6 +30,8 @@ for word in "$@"; do
     held=*) held+=("${word#held=}: 0") ;;
     model=*) model=$(realpath "${word#model=}") ;;
     box=*) boxes+=(--blackbox "${word#box=}") ;;
+    wrapper=*) wrappers+=("$(realpath "${word#wrapper=}")") ;;
+    unset=*) unset=${word#unset=} ;;
     *) echo "unknown word: $word" >&2; exit 2 ;;
   esac
 done
@@ -61,12 +67,12 @@ mkdir -p "$inputs"
 
 # reference of the original and the bit-level stage of the mutant
 gatesyn ref --top "$top" "${libs[@]}" "${boxes[@]}" --threads "$threads" --findings "$inputs/ref.findings" \
-  -o "$inputs/ref.v" "$original"/*.sv "${models[@]}" > "$work/reference.log" 2>&1 \
+  -o "$inputs/ref.v" "$original"/*.sv "${models[@]}" "${wrappers[@]}" > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; exit 1; }
 grep -v -E '^(wire|memory|module|file|warning|box) ' "$inputs/ref.findings" | sed 's/^/reference finding: /' || true
 
 gatesyn --top "$top" "${libs[@]}" "${boxes[@]}" --registers keep --threads "$threads" \
-  --dump blast="$inputs/mutant.gates.v" --stop-after blast "$mutant"/*.sv "${models[@]}" > "$work/stage.log" 2>&1 \
+  --dump blast="$inputs/mutant.gates.v" --stop-after blast "$mutant"/*.sv "${models[@]}" "${wrappers[@]}" > "$work/stage.log" 2>&1 \
   || { tail -20 "$work/stage.log"; exit 1; }
 [ -s "$inputs/mutant.gates.v" ] || { echo "no bit-level stage written" >&2; exit 1; }
 
@@ -79,7 +85,7 @@ join() {
 # job from the template
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$job_libs|" -e "s|@GOLDEN_X@|$golden_x|" \
   -e "s|@CLOCKS@|$(join "${clocks[@]}")|" -e "s|@RESETS@|$(join "${resets[@]}")|" \
-  -e "s|@HELD@|$(join "${held[@]}")|" -e "s|@THREADS@|$threads|" \
+  -e "s|@HELD@|$(join "${held[@]}")|" -e "s|@THREADS@|$threads|" -e "s|@UNSET@|$unset|" \
   tools/mutant_equivalence.yaml > "$work/proof.yaml"
 
 start=$SECONDS
