@@ -90,10 +90,8 @@ prove accumulate_im0_rw_en mpt_accumulate clock=clk reset=rst_n held=scan_en \
   model=tests/mutants/sram_read_model.sv box=sram_storage
 killed_by capture_sample_valid_reset sequencer "core reset"
 killed_by_switch clock_switch_waived_a "core reset while clk_out waits for clk_a"
-
-# Equivalent only while the processor holds reg_addr through a request, which the checker
-# can't assume, and no test that keeps that rule kills it
-echo "listed: regs_core_is_bank, not proved"
+prove regs_core_is_bank mpt_regs_port_rules clock=clk reset=rst_reg_n reset=rst_n \
+  wrapper=tests/mutants/regs_port_rules.sv unset=coupled
 
 echo "mutants: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
