@@ -338,6 +338,12 @@ switch-netlist: $(CHECK_NETLIST) $(BUILD)/netlists/eco.v $(SWITCH_SDF)
 
 # The whole sign-off, outside CI: every stage to GDS, the sign-off command with its record
 # in runs/, and every own check, each run even when one before it fails
+# Worst slack of each port budget, on the sign-off's own layout and parasitics
+.PHONY: port-budgets
+port-budgets:
+	@SIGNOFF_OUT=build/signoff/$(TOP) $(OPENROAD_RUN) scripts/port_budgets.tcl > $(LOGS)/port_budgets.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^license" $(LOGS)/port_budgets.log; exit $$status
+
 OWN_CHECKS = check check-route check-clocks scan-sim xcheck switch-skew switch-netlist equivalence
 .PHONY: signoff
 signoff: gds

@@ -207,10 +207,10 @@ register write to coef or bin waits one cycle when its address equals that cycle
 read address. A register-port read of an accumulator bank lands first in a 32-bit register
 of its own for that bank and reaches the shared read register a cycle later, because the
 macro's read data is lost at its next rising edge and one register could not sit near all
-six banks. Placement does not keep those registers beside their banks. In route-8 those of
-u_acc_re0, u_acc_im1 and u_acc_re1 stand 0.80, 1.02 and 1.63 mm from the banks' clock
-pins, so their clocks and read paths span that distance (see Clock tree). Only a typical Liberty view of the macro exists, so every figure that rests
-on the macros' timing or power is an estimate, derated by 10% in timing.
+six banks. Those registers and the muxes in front of them are held in a placement region
+beside their bank (see Clock tree). Only a typical Liberty view of the macro exists, so
+every figure that rests on the macros' timing or power is an estimate, derated by 10% in
+timing.
 
 The macros must keep their contents over a core reset. The clock switch therefore stops
 clk_core low before the core's reset asserts, so the macros see neither a short clock
@@ -302,8 +302,10 @@ resets and scan (115 pins) on the south edge. Pins are on met2 and met3.
 
 clk_a, clk_b and clk_scan face the channel of memory column 1 nearest the middle of the
 west edge, where the clk_core tree starts. The register port sits at the southwest corner:
-clk_reg at the foot of the west edge, the port's 79 pins at the west end of the south edge,
-and the register side of ``mpt_regs`` in a placement region between them. The port's
+clk_reg at the foot of the west edge and the port's 79 pins at the west end of the south
+edge. The register side of ``mpt_regs`` is placed freely. Up to route-8 the flow named a
+placement region for it, which the scan flops' replacement silently dropped, and held to
+it (trial u2), it crowded the corner past what global routing could carry. The port's
 inputs have no minimum input delay, so each needs hold delay as long as clk_reg's insertion
 at ff, and a short clk_reg tree keeps that small.
 
@@ -427,26 +429,44 @@ latest.
 
 A macro's read data is valid only until just after the rising edge that follows the read,
 and static timing launches it from the falling edge, so its hold check shows about half a
-cycle of margin and misses the real hazard. The read register's clock must therefore arrive
-no later than its macro's, by at least the register's hold time, the hold uncertainty and
-5% of both clock paths below the point they share. That offset costs about 2.7 times as
-much at ss as it gives at ff for each clock buffer and inverter we looked up in the kit's
-Liberty, so it is kept to what the fast corner asks, and the memories and their read
-registers are placed early in the skew window:
+cycle of margin and misses the real hazard. We treat that edge as a second launch with no
+delay in the macro: the data it starts must not reach the read register before the
+register's clock, its hold time and the hold uncertainty. So the memory's early clock plus
+the early delay of the read data from the macro's pin to the register must come no sooner
+than the register's late clock by the register's hold time and 0.05 ns, with the shared
+clock path's pessimism removed. At ff that data delay is 0.06 to 0.4 ns for most read
+registers (trial u7), which is more than the hold time and the uncertainty need, so most
+memories can be clocked level with their read registers. A clock offset instead would cost
+about 2.7 times as much at ss as it gives at ff, for each clock buffer and inverter we
+looked up in the kit's Liberty.
 
 * Each memory's head, a clkbuf_16, stands at the centre of its read registers and drives
-  the wire to the memory's pin, where a tail of inverter pairs adds what the margin still
-  asks. The head and the gate copies and leaf buffers of those registers hang on leaf
-  drivers of their own, so the memory shares every level of the tree with them. Ports
-  whose registers share gate copies form one group.
-* A memory more than 1.1 mm from its read registers keeps its head in the tree by its own
-  pin, since one clkbuf_16 over 1.9 mm gave a 1.72 ns edge (trial r5c). Only the register
-  port's read of u_acc_re1 (1.63 mm) is so in route-8; 22 of the 23 read ports are fed.
-* The balance leaves the read registers 0.3 ns ahead of the latest register.
+  the wire to the memory's pin. The head and the gate copies and leaf buffers of those
+  registers hang on leaf drivers of their own, so the memory shares every level of the tree
+  with them. Ports whose registers share gate copies form one group. Every read port is fed
+  so, since every read register now stands within 1.1 mm of its memory.
+* The register port's read registers of each accumulator bank, with the muxes in front of
+  their data pins, are held in a placement region the width of the bank in the channel
+  below it, which its port 0 data pins face. The south bank's channel is the 40 um strip
+  along the core's edge, where the read data took long detours, so its registers stand in
+  the channel above it. The scan flops that replace those registers keep their region. The
+  floorplan check holds every one of them within 100 um of its bank.
+* A read register whose data reaches it with less than 0.1 ns at ff gets a clkbuf_1 in
+  front of its data pin, where the read's setup slack at ss leaves 0.4 ns, at the clock
+  tree stage and again at the ECO. A memory that still falls short gets a tail of inverter
+  pairs behind its head.
+* The balance lines the read registers up with every other register.
 * The ECO sizes each tail, shorter or longer, to the shortest one that meets both corners
-  with 0.02 ns in hand, on the routed wires. It then lifts each clock leaf whose registers
-  routing left more than the skew window ahead of the latest memory by a delay cell, where
-  the memories behind them can follow and stay within the latest, and sizes the tails again.
+  with 0.02 ns in hand, on the routed wires. It then sets each of the balance's delay cells
+  again, keeping, swapping or removing it, so that the sinks below it come nearest to a
+  window of late arrivals at ss in rate A. Its top is 3.92 ns (3.73 ns raw), which leaves
+  rate B, 0.02 ns later at the root, 0.04 ns inside the 4.0 ns limit. Its floor is
+  (3.92 - 0.53 - 0.0952 x 1.15) / 0.9048 = 3.63 ns (3.45 ns raw), the earliest late arrival
+  that keeps the derated skew within 0.53 ns when the pair parts at the scan mux. Each
+  clock leaf still below that floor gets a delay cell where its registers and memories stay
+  within the top, and the tails are then sized again. Setup, slew and hold are repaired
+  after these changes, in the same ECO round, and the sign-off times hold in every mode.
+* The spine and the first two tree levels are routed at twice the spacing on met3 and met4.
 
 Insertion and skew are read as the timer reads clock latency and skew under OCV, since
 the specification gives every target at ss with OCV:
@@ -469,19 +489,19 @@ and b that part after a shared arrival c, the derated skew is
 
 with raw arrivals. Every pair counts, so c is the point where the tree fans out over the
 whole die. In route-8 that is the scan mux's output (1.09 ns in rate A), because the two
-spine inverters beside it each feed half of the die. With the latest sink at 3.80 ns and
-the earliest at 3.21, the branches add 0.24 ns to the raw 0.58 ns, so route-8 misses with
-0.81 ns. With a shared path to 1.1 ns and the latest sink at 3.71 ns, the derated skew
-stays within 0.55 ns (0.05 in hand) only if the earliest sink is no sooner than 3.40 ns,
-a raw window of 0.31 ns:
+spine inverters beside it each feed half of the die. With the latest sink at 3.796 ns and
+the earliest at 3.213, the branches add 0.24 ns to the raw 0.58 ns, so route-8 misses with
+0.81 ns (the check's figure, over its actual worst pair). With a shared path to 1.09 ns and
+the latest sink at 3.71 ns, the derated skew stays within 0.55 ns (0.05 in hand) only if
+the earliest sink is no sooner than 3.41 ns, a raw window of 0.30 ns:
 
 ============================================ ==================== ===================
 Figure (ss, rate A, raw arrivals)            route-8              Budget
 ============================================ ==================== ===================
 shared path to the fan-out (c)               1.09 ns              1.09 ns or more
 latest sink (a), memories included           3.80 ns              3.71 ns
-earliest sink (b)                            3.21 ns              3.40 ns
-raw window (a - b)                           0.58 ns              0.31 ns
+earliest sink (b)                            3.21 ns              3.41 ns
+raw window (a - b)                           0.58 ns              0.30 ns
 derated insertion, rate B                    4.01 ns              3.95 ns
 derated skew                                 0.81 ns              0.55 ns
 ============================================ ==================== ===================
@@ -493,14 +513,18 @@ offsets behind their read registers and little else.
 Timing budgets at the ports
 ---------------------------
 
-With pin timing, an output register at the east edge needs insertion plus clock-to-Q plus
-the output buffer within 8.333 - 2.9 - 0.25 = 5.18 ns in rate_a, which 3.6 + 0.75 + 0.37 =
-4.72 ns meets. In rate_b the budget is 10.0 - 3.5 - 0.30 = 6.2 ns. The registers behind
+With pin timing, an output register at the east edge needs its late clock plus clock-to-Q
+plus the output buffer within 8.333 - 2.9 - 0.25 = 5.18 ns in rate_a. With its clock at the
+top of the window, 3.92 ns late, that is 3.92 + 1.05 x (0.75 + 0.37) = 5.10 ns, so the
+output registers' leaves must not be lifted toward that top. The sign-off counts the budget
+from the mean clock arrival at the port registers, which takes most of that insertion off.
+In rate_b the budget is 10.0 - 3.5 - 0.30 = 6.2 ns. The registers behind
 the stream's and ``dif_sel``'s outputs are moved beside their pins after placement, since
 placement once left ``err_valid``'s register 1.2 mm from its pin.
 
 On the input side the 0.5 ns minimum input delay against about 2.0 ns of insertion at ff
-needs about 1.6 ns of delay on each sample input, which the 3.75 ns setup budget absorbs:
+needs 0.5 + 0.95 d >= 1.05 x 2.0 + 0.05 plus the hold time, so about 1.8 ns of delay d on
+each sample input, which the 3.75 ns setup budget absorbs:
 8.333 - 3.75 - 0.25 = 4.33 ns remain for the input path plus the capture register's setup
 minus its clock insertion.
 

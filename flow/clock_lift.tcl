@@ -1,15 +1,52 @@
 # Early clock leaves on the routed wires
 
+# Late arrival at the output of the last cell that every clk_core sink shares, on the edge
+# that reaches the sinks rising
+proc output_term { inst } {
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] } { return $term }
+  }
+}
+proc shared_arrival {} {
+  set network {clkbuf|clkdlybuf|clkinv|__buf_|__inv_|dlclkp|dlygate}
+  set shared [[ord::get_db_block] findInst u_core_clock_mux.u_cell]
+  while { true } {
+    set loads [lmap term [[[output_term $shared] getNet] getITerms] { if { [$term isOutputSignal] } { continue } ; set term }]
+    if { [llength $loads] != 1 || ![regexp $network [[[[lindex $loads 0] getInst] getMaster] getName]] } { break }
+    set shared [[lindex $loads 0] getInst]
+  }
+  set inverting 0
+  set inst $shared
+  while { [[output_term $inst] getNet] ne "NULL" } {
+    set next ""
+    foreach term [[[output_term $inst] getNet] getITerms] {
+      if { [$term isInputSignal] && [regexp $network [[[$term getInst] getMaster] getName]] } { set next [$term getInst] }
+    }
+    if { $next eq "" } { break }
+    set inst $next
+    if { [regexp {__(clk)?inv_} [[$inst getMaster] getName]] } { incr inverting }
+  }
+  set pin "[$shared getName]/[[[output_term $shared] getMTerm] getName]"
+  return [get_property [get_pins $pin] arrival_max_[expr { $inverting % 2 ? "fall" : "rise" }]]
+}
+
 # The tree is balanced on the placed wires, and routed, the earliest register came 0.12 ns
-# sooner than the balance saw (trial t8d), below the skew window that the latest memory
-# sets. Each gate copy or leaf buffer whose registers are clocked more than the window
-# ahead of the latest memory gets a delay cell in front, where the memories that trail its
-# registers can move as far and stay within the latest. Delays are the routed cells' at the
-# slow corner, with the constraints' 5% derate. Returns the new cells.
-proc lift_early_leaves { window } {
+# sooner than the balance saw (trial t8d). Skew is judged with the 5% derate, late at one
+# sink and early at the other, less the shared path's pessimism, which is 0.1 of the shared
+# path's own delay. With every clock cell and wire derated alike, an early arrival is
+# 0.95 / 1.05 of the late one, so a sink may come no sooner than
+# (top - skew - 0.0952 shared) / 0.9048, late arrivals throughout, where shared is the
+# arrival at the last cell that every sink shares and top is the latest arrival aimed at.
+# Each gate copy or leaf buffer whose registers come sooner gets the smallest delay cell in
+# front that lifts them to that floor, or else the largest that fits, where its registers
+# and the memories that trail them can follow and stay within the top. Delays are the routed cells' at the slow corner, with
+# the constraints' 5% derate. Trying each cell on the timer took two seconds a try (trial
+# u5). Returns the new cells.
+proc lift_early_leaves { top skew } {
   set block [ord::get_db_block]
   set network {clkbuf|clkdlybuf|clkinv|__buf_|__inv_|dlclkp|dlygate}
-  set delays { sky130_fd_sc_hd__clkdlybuf4s15_1 0.37 sky130_fd_sc_hd__clkbuf_2 0.21 }
+  set delays { sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 }
 
   # Registers under each last cell, and memories
   set register_time {}
@@ -47,8 +84,8 @@ proc lift_early_leaves { window } {
       dict lappend register_ports $register $pin
     }
   }
-  set latest [tcl::mathfunc::max {*}[dict values $memory_time]]
-  set floor [expr { $latest - $window }]
+  set latest $top
+  set floor [expr { ($latest - $skew - 0.0952 * [shared_arrival]) / 0.9048 }]
 
   # Earliest leaves first
   set order {}
@@ -64,12 +101,13 @@ proc lift_early_leaves { window } {
     foreach register $registers {
       if { [dict exists $register_ports $register] } { set ports [lsort -unique [concat $ports [dict get $register_ports $register]]] }
     }
+    set chosen ""
     foreach { master delay } $delays {
-      set fits [expr { $earliest + $delay <= $floor + 0.25 }]
-      set moves {}
+      set fits 1
       foreach register $registers {
         if { [dict get $register_time $register] + $delay > $latest } { set fits 0 }
       }
+      set moves {}
       foreach port $ports {
         set before [tcl::mathfunc::max {*}[lmap register [dict get $port_reads $port] { dict get $register_time $register }]]
         set after [tcl::mathfunc::max {*}[lmap register [dict get $port_reads $port] {
@@ -77,16 +115,110 @@ proc lift_early_leaves { window } {
         dict set moves $port [expr { $after - $before }]
         if { [dict get $memory_time $port] + $after - $before > $latest } { set fits 0 }
       }
-      if { !$fits } { continue }
-      foreach register $registers { dict set register_time $register [expr { [dict get $register_time $register] + $delay }] }
-      dict for { port move } $moves { dict set memory_time $port [expr { [dict get $memory_time $port] + $move }] }
-      set clock_pin [lindex [get_pins -of_objects [get_cells $leaf] -filter "direction == input && (name == CLK || name == A)"] 0]
-      lappend cells [insert_buffer -load_pins $clock_pin -buffer_cell $master -buffer_name ${leaf}_lift \
-        -net_name ${leaf}_lift_net]
-      break
+      if { !$fits } { break }
+      set chosen [list $master $delay $moves]
+      if { $earliest + $delay >= $floor } { break }
     }
+    if { $chosen eq "" } { continue }
+    lassign $chosen master delay moves
+    foreach register $registers { dict set register_time $register [expr { [dict get $register_time $register] + $delay }] }
+    dict for { port move } $moves { dict set memory_time $port [expr { [dict get $memory_time $port] + $move }] }
+    set clock_pin [lindex [get_pins -of_objects [get_cells $leaf] -filter "direction == input && (name == CLK || name == A)"] 0]
+    lappend cells [insert_buffer -load_pins $clock_pin -buffer_cell $master -buffer_name ${leaf}_lift \
+      -net_name ${leaf}_lift_net]
   }
-  puts [format "ECO: %d early clock leaves lifted toward %.3f ns, the latest memory at %.3f ns" \
+  puts [format "ECO: %d early clock leaves lifted toward %.3f ns, within %.3f ns" \
     [llength $cells] $floor $latest]
   return $cells
+}
+
+# The balance's delay cells on the routed wires. The balance sets them on the placed wires,
+# and routed, some leaves came 0.1 ns past the latest that it aimed at and set the insertion,
+# while others stayed below the floor (trial u7). Each delay cell, those in front of leaf
+# drivers first, is kept, swapped for another delay or taken out, whichever brings the
+# registers and memories below it nearest to the window from the floor to top, with the
+# least change. A memory below it follows, since its head hangs on the same driver. The
+# delays are the cell's own as timed now, and the others' differences from it as routed
+# cells gave them (late, at the slow corner). Returns the cells swapped.
+proc rebalance_delays { top skew } {
+  set block [ord::get_db_block]
+  set network {clkbuf|clkdlybuf|clkinv|__buf_|__inv_|dlclkp|dlygate}
+  set ladder { none 0.0 sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 }
+  set floor [expr { ($top - $skew - 0.0952 * [shared_arrival]) / 0.9048 }]
+
+  # Every sink's arrival, and the delay cells above it
+  set sink_time {}
+  set above {}
+  set order {}
+  set queue [list [list [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet] {}]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue entry]
+    lassign $entry net cells
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } { continue }
+      set inst [$term getInst]
+      set pin "[$inst getName]/[[$term getMTerm] getName]"
+      if { [regexp $network [[$inst getMaster] getName]] } {
+        set below $cells
+        if { [regexp {_delay\d+$} [$inst getName]] } {
+          lappend below [$inst getName]
+          lappend order [$inst getName]
+        }
+        set output [output_term $inst]
+        if { [$output getNet] ne "NULL" } { lappend queue [list [$output getNet] $below] }
+      } elseif { [[$inst getMaster] isBlock] || [[$term getMTerm] getSigType] eq "CLOCK" } {
+        dict set sink_time $pin [get_property [get_pins $pin] arrival_max_rise]
+        foreach cell $cells { dict lappend above $cell $pin }
+      }
+    }
+  }
+
+  set changed {}
+  set removed 0
+  foreach name $order {
+    if { ![dict exists $above $name] } { continue }
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set pins [dict get $above $name]
+    set times [lmap pin $pins { dict get $sink_time $pin }]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set now [expr { [get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+    set listed [lsearch -exact $ladder $master]
+    set listed_delay [expr { $listed < 0 ? $now : [lindex $ladder [expr { $listed + 1 }]] }]
+    set best ""
+    foreach { candidate delay } $ladder {
+      set shift [expr { $candidate eq "none" ? -$now : $delay - $listed_delay }]
+      set miss [expr { max(0.0, $floor - ($earliest + $shift)) + max(0.0, ($latest + $shift) - $top) }]
+      set cost [list $miss [expr { abs($shift) }]]
+      if { $best eq "" || [lindex $cost 0] < [lindex $best 0] - 1e-6
+        || (abs([lindex $cost 0] - [lindex $best 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 1]) } {
+        set best [list {*}$cost $candidate $shift]
+      }
+    }
+    lassign $best miss change candidate shift
+    if { $candidate eq $master || abs($shift) < 1e-6 } { continue }
+    foreach pin $pins { dict set sink_time $pin [expr { [dict get $sink_time $pin] + $shift }] }
+    if { $candidate eq "none" } {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach term [$output getITerms] {
+        if { [$term isInputSignal] } {
+          $term disconnect
+          $term connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      lappend changed $inst
+    }
+  }
+  set times [dict values $sink_time]
+  puts [format "ECO: %d balance delays swapped and %d taken out, toward %.3f to %.3f ns; sinks now %.3f to %.3f ns" \
+    [llength $changed] $removed $floor $top [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return $changed
 }

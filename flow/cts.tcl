@@ -25,6 +25,8 @@ source flow/cts_balance.tcl
 # Memory delays, at the slow and the fast corner. With 0.03 ns in hand here, two memories
 # came 0.009 and 0.001 ns short at the fast corner once routed (trial r5c), so 0.06 is kept.
 source flow/memory_delays.tcl
+estimate_parasitics -placement
+delay_read_data 0.1
 foreach head $memory_heads { dict set rung [$head getName] 0 }
 for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement

@@ -2,11 +2,18 @@
 # driver whose registers are clocked well ahead of the latest gets a delay cell in front,
 # the slowest that does not overtake the latest. A head whose port is only written is
 # balanced as a register is.
-# Registers that take a memory's read data are balanced to read_lead ahead of the latest
-# instead. Their memory must trail them by its read margin, about 0.3 ns here, and balanced
-# to the latest, the memories were the latest sinks in route-7 and set its skew.
-set read_lead 0.3
+# Registers that take a memory's read data were balanced ahead of the latest, since their
+# memory had to trail them by its read margin. With the read data's own delay counted in
+# that margin, a memory needs no tail and stands level with its read registers, and with
+# 0.2 ns ahead, the read registers set the early end of the window (trial u7). They are
+# balanced as every other register now.
+set read_lead 0.0
 set_propagated_clock [all_clocks]
+proc driver_output { driver } {
+  foreach term [$driver getITerms] {
+    if { [$term isOutputSignal] } { return $term }
+  }
+}
 proc is_read_head { inst } {
   return [dict exists $::read_centres [$inst getName]]
 }
@@ -20,7 +27,7 @@ proc drives_reads { inst } {
   return 0
 }
 proc holds_reads { driver } {
-  foreach term [[[$driver findITerm X] getNet] getITerms] {
+  foreach term [[[driver_output $driver] getNet] getITerms] {
     set inst [$term getInst]
     if { ![$term isInputSignal] } { continue }
     if { [is_read_head $inst] || [drives_reads $inst] } { return 1 }
@@ -31,7 +38,7 @@ set delays { sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.4
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 }
 proc register_arrival { driver } {
   set latest ""
-  foreach term [[[$driver findITerm X] getNet] getITerms] {
+  foreach term [[[driver_output $driver] getNet] getITerms] {
     set inst [$term getInst]
     if { ![$term isInputSignal] || [is_read_head $inst] } { continue }
     foreach output [$inst getITerms] {
@@ -70,7 +77,7 @@ for { set round 0 } { $round < 2 } { incr round } {
 estimate_parasitics -placement
 set last_cells {}
 foreach driver $leaf_drivers {
-  foreach term [[[$driver findITerm X] getNet] getITerms] {
+  foreach term [[[driver_output $driver] getNet] getITerms] {
     set inst [$term getInst]
     if { [$term isInputSignal] && ![is_read_head $inst] } { lappend last_cells $inst }
   }

@@ -227,7 +227,7 @@ foreach group $read_groups {
     list $term [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
   }]
   foreach part [split_group $members 12 [expr { 250 * $dbu }]] {
-    tree_cell sky130_fd_sc_hd__buf_16 clk_core_read[incr index] $part $root_net {*}[centre $part]
+    tree_cell [lindex $tree_masters end] clk_core_read[incr index] $part $root_net {*}[centre $part]
   }
 }
 puts "read groups: [llength $read_groups] for $fed memory ports, on $index leaf drivers"

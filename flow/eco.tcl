@@ -65,8 +65,10 @@ foreach inst [$block getInsts] {
   }
 }
 if { $first } {
+  delay_read_data 0.1
   set tail_cells [size_tails $heads 0.02 1]
-  lift_early_leaves 0.6
+  set tail_cells [concat $tail_cells [rebalance_delays 3.92 0.53]]
+  lift_early_leaves 3.92 0.53
   set tail_cells [concat $tail_cells [size_tails $heads 0.02 1] [size_tails $heads 0.02 0]]
 } else {
   set tail_cells [size_tails $heads 0.02 0]

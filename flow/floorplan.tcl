@@ -212,9 +212,10 @@ foreach name { clk_scan clk_a clk_b } offset { -0.5 0.5 1.5 } {
   place_pin -pin_name $name -layer met3 -location [list 0 [expr { $clock_y + $offset * $pin_pitch }]] -force_to_die_boundary
 }
 
-# The register port sits at the southwest corner: clk_reg at the foot of the west edge, the
-# port's pins at the west end of the south edge and the register side's logic in a region
-# between them. Its inputs have no minimum delay, so every input needs hold delay as long as
+# The register port sits at the southwest corner: clk_reg at the foot of the west edge and
+# the port's pins at the west end of the south edge. The register side's logic is placed
+# freely. Held in a region 200 um high between them, it crowded that corner past what
+# global routing could carry (trial u2). Its inputs have no minimum delay, so every input needs hold delay as long as
 # clk_reg's insertion at the fast corner. From the middle of the west edge to the port at the
 # middle of the south edge that insertion came to 0.98 ns, which took about 7 ns of delay
 # cells at the slow corner and left the port's setup 0.05 ns short in the flow's timing.
@@ -306,19 +307,48 @@ foreach inst [$block getInsts] {
     $region addInst $inst
   }
 }
-# The register side of the register port, beside its pins and clk_reg
-set region [odb::dbRegion_create $block register_port]
-odb::dbBox_create $region [expr { round($core_x0 * $dbu) }] [expr { round($core_y0 * $dbu) }] \
-  [expr { round(($register_x1 - 5.0) * $dbu) }] [expr { round(($core_y0 + 200.0) * $dbu) }]
-set members 0
-foreach inst [$block getInsts] {
-  if { [string match u_regs.u_host.* [$inst getName]] && ![$inst isFixed] } {
-    $region addInst $inst
-    incr members
+puts [format "clock pins and root at y %.1f um, clk_reg and the register port at y %.1f um" \
+  $clock_y $register_y]
+
+# Each accumulator bank's port 0 is read for the register port through 32 registers of its
+# own, and its clock is fed from among them. Placed freely, they gathered near the port's
+# read mux, up to 1.6 mm from their banks, so their memories' clocks ran that far and came
+# last in the tree. Each bank's registers stay in the channel below the bank, whose port 0
+# data pins face it, in a region as wide as the bank. The south bank's channel is the 40 um
+# strip along the core's edge, and held there, its read data took detours of up to 11 ns
+# through repair buffers (trials u10 and u12), so its registers stand in the channel above it.
+set bank_regions 0
+foreach inst $macros {
+  if { ![string match u_accumulate.u_acc_* [$inst getName]] } { continue }
+  set box [$inst getBBox]
+  set region [odb::dbRegion_create $block "[$inst getName]_read"]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region "[$inst getName]_read"]
+  if { [$box yMin] - round($core_y0 * $dbu) >= round(60 * $dbu) } {
+    set y0 [expr { [$box yMin] - round(60 * $dbu) }]
+    set y1 [expr { [$box yMin] - round(4 * $dbu) }]
+  } else {
+    set y0 [expr { [$box yMax] + round(4 * $dbu) }]
+    set y1 [expr { [$box yMax] + round(60 * $dbu) }]
+  }
+  odb::dbBox_create $region [expr { [$box xMin] - round(20 * $dbu) }] $y0 [expr { [$box xMax] + round(20 * $dbu) }] $y1
+  foreach end [get_fanout -from [get_pins [$inst getName]/dout0*] -endpoints_only] {
+    set register [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if { [[$register getMaster] isBlock] || [$register getGroup] ne "NULL" } { continue }
+    $group addInst $register
+    incr bank_regions
+
+    # The register's load enable is a mux in front of its data pin. Left free, the mux was
+    # placed away from the bank, and the read data ran there and back through twelve
+    # buffers, 0.9 ns past the half cycle (trial u9).
+    set driver [[[sta::sta_to_db_inst [get_cells -of_objects $end]] findITerm [get_property $end lib_pin_name]] getNet]
+    if { $driver ne "NULL" && [$driver getFirstOutput] ne "NULL" } {
+      set mux [[$driver getFirstOutput] getInst]
+      if { ![[$mux getMaster] isBlock] && [$mux getGroup] eq "NULL" } { $group addInst $mux }
+    }
   }
 }
-puts [format "clock pins and root at y %.1f um, clk_reg and the register port at y %.1f um (%d cells)" \
-  $clock_y $register_y $members]
+puts "read registers of the accumulator banks' port 0 held below their banks: $bank_regions"
 
 file mkdir $::env(STAGE_DIR)
 write_db $::env(STAGE_DIR)/floorplan.odb

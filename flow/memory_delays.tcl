@@ -1,9 +1,11 @@
 source flow/clock_paths.tcl
 
-# Memory delays. A memory whose clock does not trail its latest read register by that
-# register's hold time, 5% of the latency below the point that the two share in the tree,
-# and the hold uncertainty, with some time in hand, at either corner, gets a longer tail of
-# inverters behind its head. Each entry is a tail and what it adds (ns) at the slow and the
+# Memory delays. A memory's clock plus the early delay of its read data to a register must
+# trail that register's clock by the register's hold time, 5% of the latency below the
+# point that the two share in the tree, and the hold uncertainty, with some time in hand, at
+# either corner. A memory that falls short gets a longer tail of inverters behind its head.
+# The data's delay is taken at the fast corner for both, which at the slow one gives less
+# than it has. Each entry is a tail and what it adds (ns) at the slow and the
 # fast corner, as route-7's routed tails measured them (the tails of six clkinv_2 and eight
 # clkinv_2 are interpolated). Every rung adds about 2.7 times as
 # much at the slow corner as at the fast one.
@@ -106,19 +108,24 @@ proc size_tails { heads guard trim } {
     regexp {^(.*)_clk([01])_delay$} $name -> macro port
     set short { slow -1e9 fast -1e9 }
     set memory_term [[[ord::get_db_block] findInst $macro] findITerm clk$port]
-    foreach end [get_fanout -from [get_pins $macro/dout$port*] -endpoints_only] {
-      set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter is_register_clock]
-      if { [llength $clock_pin] != 1 } { continue }
-      set register_term [[sta::sta_to_db_inst [get_cells -of_objects $end]] findITerm [get_property $clock_pin lib_pin_name]]
-      foreach { corner property } { slow arrival_max fast arrival_min } {
-        set clock_time [get_property [get_pins $macro/clk$port] ${property}_rise]
-        set register_time [get_property $clock_pin ${property}_rise]
-        set common [common_arrival $memory_term $register_term $property]
-        set path_end [lindex [find_timing_paths -to $end -path_delay min -corner $corner] 0]
-        set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
-        set variation [expr { 0.05 * ($clock_time - $common) + 0.05 * ($register_time - $common) }]
-        set needed [expr { $register_time + $hold + $variation + 0.05 + $guard }]
-        dict set short $corner [expr { max([dict get $short $corner], $needed - $clock_time) }]
+    foreach data_pin [get_pins $macro/dout$port*] {
+      set data_time [tcl::mathfunc::max [get_property $data_pin arrival_min_rise] [get_property $data_pin arrival_min_fall]]
+      foreach end [get_fanout -from $data_pin -endpoints_only] {
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter is_register_clock]
+        if { [llength $clock_pin] != 1 } { continue }
+        set register_term [[sta::sta_to_db_inst [get_cells -of_objects $end]] findITerm [get_property $clock_pin lib_pin_name]]
+        set data_path [lindex [find_timing_paths -through $data_pin -to $end -path_delay min -corner fast] 0]
+        set data_delay [expr { $data_path eq "" ? 0.0 : max(0.0, [$data_path data_arrival_time] * 1e9 - $data_time) }]
+        foreach { corner property } { slow arrival_max fast arrival_min } {
+          set clock_time [get_property [get_pins $macro/clk$port] ${property}_rise]
+          set register_time [get_property $clock_pin ${property}_rise]
+          set common [common_arrival $memory_term $register_term $property]
+          set path_end [lindex [find_timing_paths -to $end -path_delay min -corner $corner] 0]
+          set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
+          set variation [expr { 0.05 * ($clock_time - $common) + 0.05 * ($register_time - $common) }]
+          set needed [expr { $register_time + $hold + $variation + 0.05 + $guard - $data_delay }]
+          dict set short $corner [expr { max([dict get $short $corner], $needed - $clock_time) }]
+        }
       }
     }
     if { [dict get $short fast] == -1e9 } { continue }
@@ -151,5 +158,34 @@ proc size_tails { heads guard trim } {
     set cells [concat $cells [set_tail $head [lindex $::tails [expr { 3 * $best }]]] [list $head]]
     dict set ::rung $name $best
   }
+  return $cells
+}
+
+# Read data that reaches its register with little delay would need a memory's clock to
+# trail the register's, by a tail that costs 2.7 times as much at the slow corner. With
+# 0.04 ns, the banks' own read registers kept tails that made them the latest sinks
+# (trial u10). A read register beside its memory's pins gets a delay cell in front
+# of its data pin instead, where the read's setup slack at the slow corner leaves room, so
+# that the memory needs no tail. Returns the new cells.
+proc delay_read_data { least } {
+  set cells {}
+  foreach macro [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] {
+    foreach data_pin [get_pins [get_full_name $macro]/dout*] {
+      set data_time [tcl::mathfunc::max [get_property $data_pin arrival_min_rise] [get_property $data_pin arrival_min_fall]]
+      foreach end [get_fanout -from $data_pin -endpoints_only] {
+        if { [get_property [get_cells -of_objects $end] ref_name] eq [get_property $macro ref_name] } { continue }
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $end] -filter "direction == output"]
+        if { [llength $drivers] == 1 && [string match *_read_delay* [get_full_name $drivers]] } { continue }
+        set data_path [lindex [find_timing_paths -through $data_pin -to $end -path_delay min -corner fast] 0]
+        if { $data_path eq "" || [$data_path data_arrival_time] * 1e9 - $data_time >= $least } { continue }
+        set setup [lindex [find_timing_paths -through $data_pin -to $end -path_delay max -corner slow] 0]
+        if { $setup eq "" || [$setup slack] * 1e9 < 0.4 } { continue }
+        set name [string map { / _ . _ "\\" "" [ _ ] _ } [get_full_name $end]]_read_delay
+        lappend cells [insert_buffer -load_pins $end -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+          -buffer_name $name -net_name ${name}_net]
+      }
+    }
+  }
+  puts "read data delayed at [llength $cells] registers"
   return $cells
 }

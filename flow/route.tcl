@@ -25,6 +25,19 @@ proc corner_slack { corner delay } {
     [expr { [$worst slack] * 1e9 }] $total [llength $ends]]
 }
 
+# The spine and the upper levels of the clk_core tree run up to 1.5 mm each, and in route-8
+# the spine and two levels took 1.6 ns of every sink's insertion, mostly in charging those
+# wires. They are routed at twice the spacing, which takes off much of the coupling.
+create_ndr -name clock_spacing -spacing {met3:met4 *2}
+set spaced 0
+foreach net [$block getNets] {
+  if { [regexp {^clk_core_(spine\d+|tree(_\d+){2,4})_net$} [$net getName]] } {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr spaced
+  }
+}
+puts "clock nets at twice the spacing: $spaced"
+
 # Global routing on the full capacity of every layer. Any share held back for detailed
 # routing, 5% on met1 and met2 included, left overflow at the west mouth of the lowest
 # channel of column 4, where the buses of the bin table and the accumulators leave.

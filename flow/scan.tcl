@@ -56,9 +56,12 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # The twin has two more pins, so it replaces the flop under the same name.
+  # The twin has two more pins, so it replaces the flop under the same name, and takes its
+  # place in the floorplan's regions and groups.
   set name [$inst getName]
   set twin [odb::dbInst_create $block [dict get $twins $master] "${name}_scan"]
+  set region [$inst getRegion]
+  set group [$inst getGroup]
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if { $net ne "NULL" } {
@@ -67,6 +70,8 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   $twin rename $name
+  if { $group ne "NULL" } { $group addInst $twin }
+  if { $region ne "NULL" && $group eq "NULL" } { $region addInst $twin }
   set output [$twin findITerm Q]
   if { [$output getNet] eq "NULL" } {
     $output connect [odb::dbNet_create $block "${name}_scan_loop"]

@@ -200,9 +200,12 @@ if { $corner eq [lindex $corners 0] } {
 }
 
 # Read margin. Read data is valid only until just after the next rising edge, and the
-# register that takes it samples on that edge, so the register's late clock must arrive
-# ahead of its memory's early clock by the register's hold time and the hold uncertainty,
-# with the pessimism of the path that the two share removed.
+# register that takes it samples on that edge. So, as in a hold check, the data that the
+# memory's next rising edge starts must not reach the register before its late clock and
+# its hold time and the hold uncertainty: the memory's early clock plus the early delay from
+# its read data pin to the register must come no sooner, with the pessimism of the clock
+# path that the two share removed. The memory itself is taken to change its read data at
+# that edge with no delay.
 set read_lines {}
 foreach macro [$block getInsts] {
   if { ![[$macro getMaster] isBlock] } { continue }
@@ -210,30 +213,34 @@ foreach macro [$block getInsts] {
   set worst ""
   foreach port { 0 1 } {
     set clock_time [dict get $early $name/clk$port]
-    set ends [get_fanout -from [get_pins $name/dout$port*] -endpoints_only]
-    foreach end $ends {
-      set register [get_cells -of_objects $end]
-      if { [get_property $register ref_name] eq [[$macro getMaster] getName] } { continue }
-      set clock_pin [get_pins -of_objects $register -filter is_register_clock]
-      if { [llength $clock_pin] != 1 } { continue }
-      set register_time [get_property $clock_pin arrival_max_rise]
-      set path_end [lindex [find_timing_paths -to $end -path_delay min] 0]
-      set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
-      set register_term [[sta::sta_to_db_inst $register] findITerm [get_property $clock_pin lib_pin_name]]
-      set pessimism [expr { [common_arrival [$macro findITerm clk$port] $register_term arrival_max] \
-        - [common_arrival [$macro findITerm clk$port] $register_term arrival_min] }]
-      set margin [expr { $clock_time - $register_time + $pessimism }]
-      set needed [expr { $hold + $hold_uncertainty + $margin_extra }]
-      set slack [expr { $margin - $needed }]
-      if { $worst eq "" || $slack < [lindex $worst 3] } {
-        set worst [list $clock_time $register_time $margin $slack $needed [get_full_name $end]]
+    foreach data_pin [get_pins $name/dout$port*] {
+      set data_time [tcl::mathfunc::max [get_property $data_pin arrival_min_rise] [get_property $data_pin arrival_min_fall]]
+      foreach end [get_fanout -from $data_pin -endpoints_only] {
+        set register [get_cells -of_objects $end]
+        if { [get_property $register ref_name] eq [[$macro getMaster] getName] } { continue }
+        set clock_pin [get_pins -of_objects $register -filter is_register_clock]
+        if { [llength $clock_pin] != 1 } { continue }
+        set register_time [get_property $clock_pin arrival_max_rise]
+        set data_path [lindex [find_timing_paths -through $data_pin -to $end -path_delay min] 0]
+        set data_delay [expr { $data_path eq "" ? 0.0 : max(0.0, [$data_path data_arrival_time] * 1e9 - $data_time) }]
+        set path_end [lindex [find_timing_paths -to $end -path_delay min] 0]
+        set hold [expr { $path_end eq "" ? 0.0 : [$path_end margin] * 1e9 }]
+        set register_term [[sta::sta_to_db_inst $register] findITerm [get_property $clock_pin lib_pin_name]]
+        set pessimism [expr { [common_arrival [$macro findITerm clk$port] $register_term arrival_max] \
+          - [common_arrival [$macro findITerm clk$port] $register_term arrival_min] }]
+        set margin [expr { $clock_time + $data_delay - $register_time + $pessimism }]
+        set needed [expr { $hold + $hold_uncertainty + $margin_extra }]
+        set slack [expr { $margin - $needed }]
+        if { $worst eq "" || $slack < [lindex $worst 3] } {
+          set worst [list $clock_time $register_time $margin $slack $needed [get_full_name $end] $data_delay]
+        }
       }
     }
   }
   if { $worst eq "" } { continue }
-  lassign $worst clock_time register_time margin slack needed end
-  lappend read_lines [format "  %-22s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" [string map {.u_macro ""} $name] \
-    $clock_time $register_time $margin $needed $slack $end]
+  lassign $worst clock_time register_time margin slack needed end data_delay
+  lappend read_lines [format "  %-22s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" [string map {.u_macro ""} $name] \
+    $clock_time $data_delay $register_time $margin $needed $slack $end]
   if { $slack < 0 } { incr failures }
 }
 
@@ -283,7 +290,7 @@ foreach { label sink } [list latest $latest_sink earliest $earliest_sink] {
 }
 
 puts "  read margins (derated, common path removed)"
-puts [format "  %-22s %8s %8s %8s %8s %8s  %s" memory early late margin needed slack "latest register"]
+puts [format "  %-22s %8s %8s %8s %8s %8s %8s  %s" memory early data late margin needed slack "register"]
 puts [join $read_lines "\n"]
 
 if { $failures > 0 } {

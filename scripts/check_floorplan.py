@@ -14,6 +14,7 @@ SIDES = {
     "south": ["reg_*", "rst_*", "scan_*"],
 }
 PIN_LAYERS = {"met2", "met3"}
+BANK_READ_REACH = 100.0
 SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 GRID_LAYERS = {"met1", "met4", "met5"}
 CHAINS = 16
@@ -180,6 +181,38 @@ def main():
     grid_layers = {layer for layer, _, _ in wires(text, "SPECIALNETS") if not layer.startswith(("mcon", "via"))}
     check(grid_layers and grid_layers <= GRID_LAYERS and {"met4", "met5"} <= grid_layers,
           f"grid on {', '.join(sorted(grid_layers))} (met1 rails, met4 and met5 straps)")
+
+    # The register port's reads of each accumulator bank: the cells that take port 0's read
+    # data, through any repair buffers, stand beside the bank
+    boxes = {name: box for name, _, _, box in placed}
+    masters = {name: master for name, master, _, _ in placed}
+    net_pins = {}
+    pin_net = {}
+    for net_name, body in re.findall(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.M | re.S):
+        net_pins[net_name] = re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0])
+        for inst, pin in net_pins[net_name]:
+            pin_net[(inst, pin)] = net_name
+    banks = sorted(name for name, _, _ in memories if re.match(r"u_accumulate\.u_acc_\w+\.u_macro$", name))
+    far = []
+    for bank in banks:
+        box = boxes[bank]
+        farthest = 0.0
+        frontier = [net for (inst, pin), net in pin_net.items() if inst == bank and pin.startswith("dout0")]
+        while frontier:
+            for inst, pin in net_pins.get(frontier.pop(), []):
+                if inst == bank or inst not in boxes:
+                    continue
+                if re.search(r"__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$", masters[inst]) and pin == "A":
+                    frontier.extend(net for net in (pin_net.get((inst, "X")), pin_net.get((inst, "Y"))) if net)
+                    continue
+                other = boxes[inst]
+                dx = max(box[0] - other[2], other[0] - box[2], 0)
+                dy = max(box[1] - other[3], other[1] - box[3], 0)
+                farthest = max(farthest, (dx + dy) / dbu)
+        if farthest > BANK_READ_REACH:
+            far.append(f"{bank} {farthest:.0f} um")
+    check(len(banks) == 6 and not far,
+          f"port 0 read data of {len(banks)} accumulator banks taken within {BANK_READ_REACH:.0f} um of the bank{' (' + ', '.join(far) + ')' if far else ''}")
 
     # Scan chains: from each scan input through the flops' SCD and Q pins, and any repair
     # buffers or inverters between, to a scan output
