@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before design work, and its clock
-tree again after route-8, by working concrete cases through it. Each row below is a fault that was shown with a failing case,
+tree again after route-8 and after the change to the derated reading, by working concrete
+cases through it. Each row below is a fault that was shown with a failing case,
 the change that followed, and the test or run that covers it. A row whose cover does not
 exist yet says so.
 
@@ -205,22 +206,22 @@ reviewer who had no part in it and had only the requirements and the plan.
        early on the earliest's below the spine inverter they share, skew is 0.78 ns, and
        insertion in rate_b is 1.05 x 3.815 = 4.006 ns, both over.
      - medium
-     - None yet. We measure insertion and skew as the tree's delays at ss and take the
-       derate into every read margin, where it bears on a path. Which reading the
-       specification intends is open, and listed in the README and the release note.
-     - ``make check-clocks`` gives the figures without the derate only. No script checks
-       the derated figures.
+     - The derated reading is the specification's. ``make check-clocks`` judges insertion
+       as the late arrival and skew with the shared path's pessimism removed, and failed
+       route-8's layout (3.986 and 4.005 ns, 0.811 ns). The tree was then changed (rows D1
+       to D6 below, runs/trials-9.rst).
+     - ``make check-clocks`` on every layout; route-9's figures are in its record.
    * - T2
      - The plan put each accumulator bank's register-port read register beside its bank.
        In route-8 those of u_acc_re0, u_acc_im1 and u_acc_re1 stand 0.80, 1.02 and
        1.63 mm from their banks. u_acc_re1's port is then too far to be fed, its tail of
        eight makes it the latest sink, and its 32 read bits cross 1.63 mm in half a cycle.
      - medium
-     - None yet. The plan now says where they stand. A placement region for each of those
-       registers beside its bank is the fix.
-     - The read margin of u_acc_re1 in ``make check-clocks`` (route-8: 0.029 ns to spare
-       at ff) and its read paths' setup in the sign-off (met). No script checks the
-       distance.
+     - Each bank's read registers and their load-enable muxes are held in a placement
+       region beside the bank (the south bank's above it), and the scan step keeps them
+       there. Every read port is now fed.
+     - The floorplan check holds every such register within 100 um of its bank. It failed
+       on route-8's placed layout (0.40 to 1.26 mm from the bank's edge).
    * - T3
      - The ECO lengthens tails and lifts clock leaves after routing. Each moves clock
        arrivals and takes hold slack from the paths into the memory's input pins or the
@@ -279,3 +280,67 @@ These faults were found by tests after the reviews. They are kept in the same fo
      - ``make switch-skew``, which failed this case in 12 of its 20 dead-clock runs
        before the fix, and ``make switch-netlist`` with the routed delays, which failed it
        in each of its four dead-clock runs.
+
+Clock tree on the derated reading
+---------------------------------
+
+The clock tree section was reviewed again once the tree had been changed for the derated
+reading (read data delay counted in the read margin, read registers level with the rest,
+bank read registers in regions, the ECO's window), by a reviewer who had only the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The ECO's window has a top of 3.92 ns late. With a floor taken from the 0.6 ns
+       target, every placement inside it can reach 0.600 ns of derated skew with nothing
+       in hand, on wires the ECO only estimated.
+     - medium
+     - The floor is taken from 0.53 ns (3.63 ns late, 3.45 raw), the plan gives the
+       numbers, and the ECO keeps 0.03 ns under the top.
+     - ``make check-clocks`` on the signed-off layout.
+   * - D2
+     - The plan records that a region of scanned flops was silently dropped when the
+       flops were replaced by their scan twins. The new regions hold scanned flops too.
+     - medium
+     - The scan step gives each twin its flop's region or group.
+     - The floorplan check (every bank's read registers within 100 um), which failed on
+       route-8's placed layout.
+   * - D3
+     - Lifts, removed delay cells and longer tails move clock arrivals after the routed
+       hold repair, and can leave a path short of hold at ff or a memory's write pins
+       short.
+     - medium
+     - No change. The same ECO round repairs setup, slew and hold after its clock changes,
+       and the second round starts from the first's extracted wires.
+     - The sign-off's hold in every mode at ss, tt and ff.
+   * - D4
+     - The plan's section on the memories still said the bank read registers stood up to
+       1.63 mm away. Only the accumulator banks' read registers are held near their
+       memory; other read registers have no placement bound.
+     - medium-low
+     - The section now says where they stand. The other read ports are fed when their
+       registers lie within 1.1 mm, which the clock tree stage reports (23 of 23 in the
+       trials since u2); no script bounds their distance.
+     - The clock tree stage's log, and each read margin in ``make check-clocks``.
+   * - D5
+     - The budget table's window of 0.31 ns gives 0.556 ns of derated skew, over its own
+       0.55 ns.
+     - low
+     - Corrected to a floor of 3.41 ns and a window of 0.30 ns.
+     - The plan's clock tree section.
+   * - D6
+     - The port budgets were still argued with raw insertion. An output register clocked
+       at the window's top, 3.92 ns late, needs 3.92 + 1.05 x 1.12 = 5.10 ns of the 5.18 ns
+       in rate A, and the inputs' hold delay is about 1.8 ns, not 1.6.
+     - low
+     - The plan restates both. The ECO lifts no leaf whose registers' launched paths have
+       less setup slack than the lift plus 0.1 ns.
+     - The sign-off's output budgets, and ``make port-budgets``.

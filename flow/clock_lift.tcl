@@ -7,6 +7,18 @@ proc output_term { inst } {
     if { [$term isOutputSignal] } { return $term }
   }
 }
+# Least setup slack (ns) of the paths that the registers launch
+proc launch_slack { registers } {
+  set least 1e9
+  foreach register $registers {
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if { $slack ne "" && $slack < 1e9 } { set least [expr { min($least, $slack) }] }
+    }
+  }
+  return $least
+}
+
 proc shared_arrival {} {
   set network {clkbuf|clkdlybuf|clkinv|__buf_|__inv_|dlclkp|dlygate}
   set shared [[ord::get_db_block] findInst u_core_clock_mux.u_cell]
@@ -39,14 +51,17 @@ proc shared_arrival {} {
 # arrival at the last cell that every sink shares and top is the latest arrival aimed at.
 # Each gate copy or leaf buffer whose registers come sooner gets the smallest delay cell in
 # front that lifts them to that floor, or else the largest that fits, where its registers
-# and the memories that trail them can follow and stay within the top. Delays are the routed cells' at the slow corner, with
-# the constraints' 5% derate. Trying each cell on the timer took two seconds a try (trial
-# u5). Returns the new cells.
+# and the memories that trail them can follow and stay within the top, and the paths that
+# its registers launch keep 0.1 ns of setup slack. Lifting the stream's registers toward the
+# top left their output paths 0.48 ns short (trial u14). Delays are the kit's
+# at the slow corner for a gate copy's clock pin and a short wire (0.007 pF), with the
+# constraints' 5% derate. Trying each cell on the timer took two seconds a try (trial u5).
+# Returns the new cells.
 proc lift_early_leaves { top skew } {
   set block [ord::get_db_block]
   set network {clkbuf|clkdlybuf|clkinv|__buf_|__inv_|dlclkp|dlygate}
-  set delays { sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 }
+  set delays { sky130_fd_sc_hd__clkbuf_2 0.234 sky130_fd_sc_hd__clkdlybuf4s15_1 0.42
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.557 }
 
   # Registers under each last cell, and memories
   set register_time {}
@@ -102,10 +117,11 @@ proc lift_early_leaves { top skew } {
       if { [dict exists $register_ports $register] } { set ports [lsort -unique [concat $ports [dict get $register_ports $register]]] }
     }
     set chosen ""
+    set room [launch_slack $registers]
     foreach { master delay } $delays {
-      set fits 1
+      set fits [expr { $delay + 0.1 <= $room }]
       foreach register $registers {
-        if { [dict get $register_time $register] + $delay > $latest } { set fits 0 }
+        if { [dict get $register_time $register] + $delay > $latest - 0.03 } { set fits 0 }
       }
       set moves {}
       foreach port $ports {
@@ -113,7 +129,7 @@ proc lift_early_leaves { top skew } {
         set after [tcl::mathfunc::max {*}[lmap register [dict get $port_reads $port] {
           expr { [dict get $register_time $register] + ($register in $registers ? $delay : 0.0) } }]]
         dict set moves $port [expr { $after - $before }]
-        if { [dict get $memory_time $port] + $after - $before > $latest } { set fits 0 }
+        if { [dict get $memory_time $port] + $after - $before > $latest - 0.03 } { set fits 0 }
       }
       if { !$fits } { break }
       set chosen [list $master $delay $moves]
@@ -135,16 +151,22 @@ proc lift_early_leaves { top skew } {
 # The balance's delay cells on the routed wires. The balance sets them on the placed wires,
 # and routed, some leaves came 0.1 ns past the latest that it aimed at and set the insertion,
 # while others stayed below the floor (trial u7). Each delay cell, those in front of leaf
-# drivers first, is kept, swapped for another delay or taken out, whichever brings the
-# registers and memories below it nearest to the window from the floor to top, with the
-# least change. A memory below it follows, since its head hangs on the same driver. The
-# delays are the cell's own as timed now, and the others' differences from it as routed
-# cells gave them (late, at the slow corner). Returns the cells swapped.
+# drivers first, is kept unless the registers and memories below it leave the window from
+# the floor to the top (with 0.03 ns kept under the top). It is then swapped for another
+# delay or taken out, whichever brings them nearest to the window with the least change,
+# where a move up keeps them under the top and keeps 0.1 ns of setup slack on the paths
+# that its registers launch. Chosen freely, 71 cells were taken out and left their leaves
+# below the floor (trial u15). A memory below it follows, since its head hangs on the same
+# driver. Each delay is the kit's intrinsic delay and slope at the slow
+# corner, raw, on the load that the cell's own timed delay implies plus 0.003 pF for the new
+# wire. A fixed table of delays missed by up to 0.15 ns on cells that drive a leaf driver
+# (trial u14). Returns the cells swapped.
 proc rebalance_delays { top skew } {
   set block [ord::get_db_block]
   set network {clkbuf|clkdlybuf|clkinv|__buf_|__inv_|dlclkp|dlygate}
-  set ladder { none 0.0 sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 }
+  set ladder { none { 0.0 0.0 } sky130_fd_sc_hd__clkbuf_2 { 0.184 5.61 }
+    sky130_fd_sc_hd__clkdlybuf4s15_1 { 0.329 10.14 } sky130_fd_sc_hd__clkdlybuf4s25_1 { 0.453 11.11 }
+    sky130_fd_sc_hd__clkdlybuf4s50_1 { 0.791 10.13 } }
   set floor [expr { ($top - $skew - 0.0952 * [shared_arrival]) / 0.9048 }]
 
   # Every sink's arrival, and the delay cells above it
@@ -185,20 +207,31 @@ proc rebalance_delays { top skew } {
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     set now [expr { [get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
-    set listed [lsearch -exact $ladder $master]
-    set listed_delay [expr { $listed < 0 ? $now : [lindex $ladder [expr { $listed + 1 }]] }]
-    set best ""
-    foreach { candidate delay } $ladder {
-      set shift [expr { $candidate eq "none" ? -$now : $delay - $listed_delay }]
-      set miss [expr { max(0.0, $floor - ($earliest + $shift)) + max(0.0, ($latest + $shift) - $top) }]
-      set cost [list $miss [expr { abs($shift) }]]
-      if { $best eq "" || [lindex $cost 0] < [lindex $best 0] - 1e-6
-        || (abs([lindex $cost 0] - [lindex $best 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 1]) } {
-        set best [list {*}$cost $candidate $shift]
+    set load 0.018
+    if { [dict exists $ladder $master] } {
+      lassign [dict get $ladder $master] intrinsic slope
+      set load [expr { max(0.0, ($now / 1.05 - $intrinsic) / $slope) }]
+    }
+    set registers {}
+    foreach pin $pins {
+      if { ![string match */clk? $pin] } { lappend registers [file dirname $pin] }
+    }
+    set room [launch_slack $registers]
+    set kept [expr { max(0.0, $floor - $earliest) + max(0.0, $latest - $top + 0.03) }]
+    set best [list $kept 0.0 $master 0.0]
+    foreach { candidate model } $ladder {
+      if { $candidate eq $master } { continue }
+      lassign $model intrinsic slope
+      set shift [expr { $candidate eq "none" ? -$now : 1.05 * ($intrinsic + $slope * ($load + 0.003)) - $now }]
+      if { $shift > 0.0 && ($latest + $shift > $top - 0.03 || $shift + 0.1 > $room) } { continue }
+      set miss [expr { max(0.0, $floor - ($earliest + $shift)) + max(0.0, ($latest + $shift) - $top + 0.03) }]
+      if { $miss > $kept - 0.005 } { continue }
+      if { $miss < [lindex $best 0] - 1e-6 || (abs($miss - [lindex $best 0]) < 1e-6 && abs($shift) < [lindex $best 1]) } {
+        set best [list $miss [expr { abs($shift) }] $candidate $shift]
       }
     }
     lassign $best miss change candidate shift
-    if { $candidate eq $master || abs($shift) < 1e-6 } { continue }
+    if { $candidate eq $master } { continue }
     foreach pin $pins { dict set sink_time $pin [expr { [dict get $sink_time $pin] + $shift }] }
     if { $candidate eq "none" } {
       set input [[$inst findITerm A] getNet]

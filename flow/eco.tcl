@@ -201,6 +201,12 @@ for { set round 0 } { $round < 4 } { incr round } {
 if { [llength $delayed] > 0 } { set_dont_touch $delayed }
 use_mode rate_a
 
+# The shift delays take setup slack in rate_a that the repair above has already spent. Their
+# table rates a clkdlybuf4s15_1 at 0.5 ns, and behind a weak gate one took 0.7, which left the
+# stream's head registers up to 0.48 ns short (trials u14 and u18). Setup is repaired once
+# more around them, with the delays themselves kept.
+repair_timing -setup -setup_margin 0.05
+
 # Only the cells locked here are unlocked after legalization. The taps come fixed from the
 # floorplan, and unlocked by the first round, the second round's repairs moved 147 of them,
 # which left 646 cells too far from a tap at sign-off (trial t8k's first sign-off).

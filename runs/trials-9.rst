@@ -1,4 +1,4 @@
-Trials u1 to u13: clk_core insertion and skew on the derated reading
+Trials u1 to u18: clk_core insertion and skew on the derated reading
 =====================================================================
 
 With the clock tree check reading insertion and skew as the timer does under OCV (late
@@ -44,6 +44,14 @@ margin, read registers level with the rest, delay cells on
 read data that arrives within 0.04 ns
 u10: u9 with each register's load-enable mux in its region      -0.53  4.048     4.063     0.424  0.660  met
 u11: u10 without the wider spacing                              -0.54  4.060     4.076     0.426  0.676  met
+u12: u10 with regions as wide as the banks, delay cells on read -8.08  4.127     4.144     0.493  0.739  met
+data that arrives within 0.1 ns
+u13: u12 without setting the balance's delays again             -7.38  not checked (stopped with u12's fault)
+u14: u12 with the south bank's registers above it               -0.48  4.092     4.106     0.464  0.725  met
+u15: u14's routed database, delays from the kit's intrinsic     -0.30  4.089     4.104     0.719  0.955  met
+delay and slope, setup slack kept on lifted registers' paths
+u16: u15 with delay cells changed only where their sinks leave  -0.06  4.033     4.047     0.478  0.733  met
+the window, 0.03 ns kept under the top
 =============================================================== ====== ========= ========= ====== ====== =========
 
 Setup is the flow's own worst slack after the ECO in rate_a at ss (ns). Insertion and skew are
@@ -106,3 +114,35 @@ since the region below it, 40 um deep and as wide as its data pins, was crowded.
 
 The wider spacing (u10 against u11) took 0.016 ns off the derated skew and 0.012 ns off
 insertion, and stays.
+
+The south bank's channel
+------------------------
+
+With the regions as wide as the banks (u12), the south bank's read data still ran through
+up to 40 repair buffers, 8.1 ns past the half cycle: that bank's channel is the 40 um strip
+along the core's edge, where its 32 data wires and their registers could not all be
+routed. From u14 the south bank's registers stand in the channel above it, within 60 um of
+the bank but across it from its data pins, and the read paths met again.
+
+Setting the balance's delays again
+----------------------------------
+
+The ECO's second look at the balance's delay cells moved whole leaf drivers at a time. With
+a fixed table of delays (u12, u14) it underrated the slower delay cells on a leaf driver's
+input by up to 0.15 ns: in u14 a clkbuf_2 swapped for a clkdlybuf4s15_1 raised its leaf
+driver's registers by 0.33 ns where 0.16 was meant, and one of them became the latest sink
+at 3.897 ns raw. With each delay taken from the kit's intrinsic delay and slope on the load
+that the cell's own delay implies (u15), the step took out 71 delay cells whose sinks
+straddled the top, and the lifts, now held back where the registers' launched paths had
+less setup slack than the lift plus 0.1 ns, could not raise those leaves again, so the
+earliest sink fell to 3.18 ns. u16 changes a cell only where its sinks leave the window
+and keeps moves up under the top, but the latest sink was again a register that a swapped
+delay had raised (3.841 ns raw).
+
+The memories that keep a tail
+-----------------------------
+
+In every trial from u9 on, a few memories kept tails of two to six inverters, u_bin's read
+port above all, and set the latest sink or came within 0.05 ns of it. Their read data
+reaches some registers within 0.04 to 0.06 ns at ff even with a delay cell in front, so
+their margin still asks for an offset.
