@@ -50,13 +50,15 @@ foreach inst [$block getInsts] {
   if { [string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]] } { odb::dbInst_destroy $inst }
 }
 
-# Memory delays on the extracted wires, with 0.02 ns in hand, to the shortest tail that
-# serves; then the early clock leaves, and the tails again, in the end longer only where
-# still short. The second round only lengthens tails that are still short. The new cells and the heads count as changed below, and their new nets have
-# no parasitics until they are routed.
+# Read data that routing left too fast gets its delay cell, and each memory's tail is sized
+# on the extracted wires, with 0.02 ns in hand, to the shortest one that serves, then longer
+# only where still short. The second round only lengthens tails that are still short. The
+# new cells and the heads count as changed below, and their new nets have no parasitics
+# until they are routed. Moving the balance's delay cells and lifting early leaves here, on
+# wires that the ECO only estimates, raised sinks past the window's top and left output and
+# read paths short of setup in every trial (u7 to u20), so the tree is left as built.
 global_route -start_incremental
 source flow/memory_delays.tcl
-source flow/clock_lift.tcl
 set heads {}
 foreach inst [$block getInsts] {
   if { [regexp {_clk[01]_delay$} [$inst getName]] } {
@@ -67,8 +69,6 @@ foreach inst [$block getInsts] {
 if { $first } {
   delay_read_data 0.1
   set tail_cells [size_tails $heads 0.02 1]
-  set tail_cells [concat $tail_cells [rebalance_delays 3.92 0.53]]
-  lift_early_leaves 3.92 0.53
   set tail_cells [concat $tail_cells [size_tails $heads 0.02 1] [size_tails $heads 0.02 0]]
 } else {
   set tail_cells [size_tails $heads 0.02 0]
