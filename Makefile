@@ -96,7 +96,7 @@ $(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
 
 # The ECO in two rounds, the first on the routed database (eco1) and the second on the
 # first's (eco), each with the open antenna checker's findings on the DEF before it
-ECO_INPUTS = flow/eco.tcl flow/clock_lift.tcl $(LATE_INPUTS)
+ECO_INPUTS = flow/eco.tcl $(LATE_INPUTS)
 define eco_round
 $(BUILD)/stamps/$(2): $(STAGE_DIR)/$(1).odb $(STAGE_DIR)/$(1)_antennas.rpt $(ECO_INPUTS) FORCE
 	$$(call stamp,$$(LAYOUT_RUN) flow/eco.tcl $(1) $(2))
