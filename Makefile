@@ -94,8 +94,10 @@ LATE_INPUTS = flow/corners.tcl flow/extract.tcl flow/fill.tcl flow/memory_delays
 $(eval $(call layout_stage,cts,$(STAGE_DIR)/place.odb $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(STAGE_DIR)/cts.odb $(LATE_INPUTS)))
 
-# The ECO in two rounds, the first on the routed database (eco1) and the second on the
-# first's (eco), each with the open antenna checker's findings on the DEF before it
+# The ECO in three rounds, the first on the routed database (eco1), the others each on the
+# one before (eco2, eco), each with the open antenna checker's findings on the DEF before it.
+# With two, the shift delays of the last round left the stream's registers 0.155 ns short of
+# setup, and a third took that to 0.042 ns (route-9's first build).
 ECO_INPUTS = flow/eco.tcl $(LATE_INPUTS)
 define eco_round
 $(BUILD)/stamps/$(2): $(STAGE_DIR)/$(1).odb $(STAGE_DIR)/$(1)_antennas.rpt $(ECO_INPUTS) FORCE
@@ -107,7 +109,8 @@ $(STAGE_DIR)/$(2).odb: $(BUILD)/stamps/$(2)
 	ECO_FROM=$(1) ECO_TO=$(2) $$(LAYOUT_RUN) flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(2).log; false; }
 endef
 $(eval $(call eco_round,route,eco1))
-$(eval $(call eco_round,eco1,eco))
+$(eval $(call eco_round,eco1,eco2))
+$(eval $(call eco_round,eco2,eco))
 
 # The open antenna checker on a routed DEF, whose findings the next ECO round protects
 $(STAGE_DIR)/%_antennas.rpt: $(STAGE_DIR)/%.odb flow/antennas.tcl

@@ -303,9 +303,11 @@ requirements and the plan.
        target, every placement inside it can reach 0.600 ns of derated skew with nothing
        in hand, on wires the ECO only estimated.
      - medium
-     - The floor is taken from 0.53 ns (3.63 ns late, 3.45 raw), the plan gives the
-       numbers, and the ECO keeps 0.03 ns under the top.
-     - ``make check-clocks`` on the signed-off layout.
+     - The floor was taken from 0.53 ns (3.63 ns late, 3.45 raw) and the plan gives the
+       numbers. The ECO that moved delay cells toward this window raised sinks past its
+       top on the routed wires, so the released flow leaves the tree as built, and the
+       window stands as a budget that the tree still misses (signoff/pending).
+     - ``make check-clocks`` on the signed-off layout, and runs/trials-9.rst.
    * - D2
      - The plan records that a region of scanned flops was silently dropped when the
        flops were replaced by their scan twins. The new regions hold scanned flops too.
@@ -318,8 +320,9 @@ requirements and the plan.
        hold repair, and can leave a path short of hold at ff or a memory's write pins
        short.
      - medium
-     - No change. The same ECO round repairs setup, slew and hold after its clock changes,
-       and the second round starts from the first's extracted wires.
+     - The released ECO changes only tails and read data delays, and the same round
+       repairs setup, slew and hold after them; the second round starts from the first's
+       extracted wires.
      - The sign-off's hold in every mode at ss, tt and ff.
    * - D4
      - The plan's section on the memories still said the bank read registers stood up to
@@ -341,6 +344,6 @@ requirements and the plan.
        at the window's top, 3.92 ns late, needs 3.92 + 1.05 x 1.12 = 5.10 ns of the 5.18 ns
        in rate A, and the inputs' hold delay is about 1.8 ns, not 1.6.
      - low
-     - The plan restates both. The ECO lifts no leaf whose registers' launched paths have
-       less setup slack than the lift plus 0.1 ns.
+     - The plan restates both. The released ECO moves no clock leaf, and in the trials
+       that did, a raised output register missed its pin by 0.06 ns (u19).
      - The sign-off's output budgets, and ``make port-budgets``.

@@ -457,15 +457,12 @@ looked up in the kit's Liberty.
   pairs behind its head.
 * The balance lines the read registers up with every other register.
 * The ECO sizes each tail, shorter or longer, to the shortest one that meets both corners
-  with 0.02 ns in hand, on the routed wires. It then sets each of the balance's delay cells
-  again, keeping, swapping or removing it, so that the sinks below it come nearest to a
-  window of late arrivals at ss in rate A. Its top is 3.92 ns (3.73 ns raw), which leaves
-  rate B, 0.02 ns later at the root, 0.04 ns inside the 4.0 ns limit. Its floor is
-  (3.92 - 0.53 - 0.0952 x 1.15) / 0.9048 = 3.63 ns (3.45 ns raw), the earliest late arrival
-  that keeps the derated skew within 0.53 ns when the pair parts at the scan mux. Each
-  clock leaf still below that floor gets a delay cell where its registers and memories stay
-  within the top, and the tails are then sized again. Setup, slew and hold are repaired
-  after these changes, in the same ECO round, and the sign-off times hold in every mode.
+  with 0.02 ns in hand, on the routed wires, and leaves the tree as the clock tree stage
+  built it. Moving the balance's delay cells and lifting early leaves there toward a window
+  between 3.92 ns late and the floor that 0.53 ns of derated skew allows (3.63 ns late)
+  raised sinks past that top and left output and read paths short of setup
+  (runs/trials-9.rst). Setup, slew and hold are repaired after the tails, in the same ECO
+  round, and the sign-off times hold in every mode.
 * The spine and the first two tree levels are routed at twice the spacing on met3 and met4.
 
 Insertion and skew are read as the timer reads clock latency and skew under OCV, since
@@ -516,8 +513,8 @@ Timing budgets at the ports
 With pin timing, an output register at the east edge needs its late clock plus clock-to-Q
 plus the output buffer within 8.333 - 2.9 - 0.25 = 5.18 ns in rate_a. With its clock at the
 top of the window, 3.92 ns late, that is 3.92 + 1.05 x (0.75 + 0.37) = 5.10 ns, so the
-output registers' leaves must not be lifted toward that top. The sign-off counts the budget
-from the mean clock arrival at the port registers, which takes most of that insertion off.
+output registers must not be clocked late in the window. In trial u19 one that a moved
+delay cell had raised to 3.81 ns raw missed its pin by 0.06 ns.
 In rate_b the budget is 10.0 - 3.5 - 0.30 = 6.2 ns. The registers behind
 the stream's and ``dif_sel``'s outputs are moved beside their pins after placement, since
 placement once left ``err_valid``'s register 1.2 mm from its pin.

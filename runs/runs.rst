@@ -43,6 +43,16 @@ trials-8.rst    340c64e  ECO (t8j)     -0.506   -1.028   +0.145    none      0 r
 trials-8.rst    1879576  ECO (t8k)     +0.075   0.000    +0.145    none      0 router  6.379
 trials-8.rst    ba4dfa3  ECO (t8l)     +0.083   0.000    +0.145    none      0 router  6.379
 route-8.rst     ba4dfa3  sign-off      +0.176   0.000    +0.092    none      0 (deck)  6.379
+trials-9.rst    c2d4f54  ECO (u7)      -0.10    not kept not kept  none      0 router  6.379
+trials-9.rst    c2d4f54  ECO (u8)      -1.261   -2.366   +0.122    none      0 router  6.379
+trials-9.rst    c2d4f54  ECO (u9)      -0.908   not kept +0.122    none      0 router  6.379
+trials-9.rst    c2d4f54  ECO (u10)     -0.532   -0.984   +0.144    none      0 router  6.379
+trials-9.rst    c2d4f54  ECO (u11)     -0.537   -0.741   +0.144    none      0 router  6.379
+trials-9.rst    ff742d0  ECO (u12)     -8.076   -110.290 +0.135    none      0 router  6.379
+trials-9.rst    ff742d0  ECO (u14)     -0.482   -0.849   +0.105    none      0 router  6.379
+trials-9.rst    ff742d0  ECO (u15)     -0.300   -1.391   +0.105    none      0 router  6.379
+trials-9.rst    ff742d0  ECO (u16)     -0.055   -0.089   +0.105    none      0 router  6.379
+trials-9.rst    8a86d83  ECO (u18)     -0.334   -1.201   +0.105    none      0 router  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -61,6 +71,10 @@ t8d is commit 340c64e and t8k commit 1879576; t8e to t8j were built from 340c64e
 changes that 1879576 made or with ones it left out (runs/trials-8.rst).
 t8l is commit ba4dfa3. In route-8 both slack figures are the sign-off command's, whose
 verdict was SIGNOFF PASS, and every own check passed.
+The u trials were built from the commits named with the flow changes that the next commit
+made (runs/trials-9.rst). u7's TNS and hold and u9's TNS were not kept, and
+u1 to u4 and u6 stopped before the ECO, in global routing or at the
+clock tree stage.
 
 RTL freeze
 ----------

@@ -52,6 +52,11 @@ u15: u14's routed database, delays from the kit's intrinsic     -0.30  4.089    
 delay and slope, setup slack kept on lifted registers' paths
 u16: u15 with delay cells changed only where their sinks leave  -0.06  4.033     4.047     0.478  0.733  met
 the window, 0.03 ns kept under the top
+u17: u16 without setting the balance's delays again             stopped before its clock check
+u18: u16 with neither the balance's delays set again nor lifts  -0.33  4.079     4.093     0.530  0.786  met
+u19: u16 with setup repaired after the ECO's shift delays       -0.06  (its clock check was not waited for)
+u20: u19 with a delay cell over registers short of setup        -0.06  stopped after its first ECO round
+counted as outside the window
 =============================================================== ====== ========= ========= ====== ====== =========
 
 Setup is the flow's own worst slack after the ECO in rate_a at ss (ns). Insertion and skew are
@@ -146,3 +151,18 @@ In every trial from u9 on, a few memories kept tails of two to six inverters, u_
 port above all, and set the latest sink or came within 0.05 ns of it. Their read data
 reaches some registers within 0.04 to 0.06 ns at ff even with a delay cell in front, so
 their margin still asks for an offset.
+
+What was released
+-----------------
+
+u19 and u20 left one output path short: the stream's register behind ``err_data[10]`` was
+clocked at 3.807 ns raw after the ECO, against 3.617 ns on the routed database before it,
+and missed its pin by 0.06 ns in the flow's own timing. In u18, which moved no clock cell at
+the ECO, the only setup misses were the stream's head registers, behind the ECO's own hold
+delays for shift, which the flow then repaired too little. The released flow is u18's with
+setup repaired once more after those delays: the ECO sizes tails and adds read data delays,
+and leaves the tree as the clock tree stage built it. The best derated skew of these trials
+was u10's (0.660 ns, with insertion 4.048 and 4.063 ns), on a database whose south bank's
+read paths missed setup by 0.53 ns, and the best of those that kept their read paths was
+u16's (0.733 ns, insertion 4.033 and 4.047 ns). No trial met either target on the derated
+reading, and route-9 (runs/route-9.rst) gives the released layout's figures.
