@@ -207,21 +207,6 @@ use_mode rate_a
 # more around them, with the delays themselves kept.
 repair_timing -setup -setup_margin 0.05
 
-# Output paths that repair leaves short get the strongest size of their launching register.
-# The stream's register behind err_data[10] stayed 0.04 ns short after three rounds (route-9).
-foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
-  if { [get_ports -quiet [get_full_name [$path_end pin]]] eq "" } { continue }
-  foreach pin [lreverse [[$path_end path] pins]] {
-    set cell [get_cells -of_objects $pin]
-    if { [get_property $pin direction] ne "output" || ![regexp {__s?df\w*_\d+$} [get_property $cell ref_name]] } { continue }
-    set stronger [regsub {_\d+$} [get_property $cell ref_name] _4]
-    if { $stronger ne [get_property $cell ref_name] && [get_lib_cells -quiet */$stronger] ne "" } {
-      replace_cell $cell $stronger
-      puts "ECO: [get_full_name $cell] to $stronger for [get_full_name [$path_end pin]]"
-    }
-    break
-  }
-}
 
 # Only the cells locked here are unlocked after legalization. The taps come fixed from the
 # floorplan, and unlocked by the first round, the second round's repairs moved 147 of them,
