@@ -121,16 +121,16 @@ have a typical Liberty view only, so every model is an estimate.
 Known limits
 ------------
 
-The sign-off command passes the block (route-8), and every one of our own checks passes,
-the clock tree check among them. Nothing stands in signoff/pending. The limits that touch
-integration are these.
+The layout is route-9's (runs/route-9.rst). Its sign-off verdict and the items in
+signoff/pending are listed in doc/release.rst. The limits that touch integration are these.
 
-* clk_core's skew (0.584 ns at ss) and the least memory read margin (0.011 ns at ff) have
-  little to spare. They hold for this layout; a change to the tree, the placement or the
-  routing is judged again by the clock tree check.
-* Insertion and skew are the tree's own delays at ss. With the 5% OCV derate applied to the
-  branches that the latest and earliest sinks do not share, skew would be 0.78 ns and
-  insertion in rate_b 4.006 ns (design review, row T1).
+* clk_core's insertion and skew miss their targets on the derated reading: 4.082 ns
+  (rate_a) and 4.096 ns (rate_b) late-derated insertion, and 0.789 ns of skew with the
+  shared path's pessimism removed (0.533 ns raw). A chip-level timing run sees the same
+  arrivals in the timing models; nothing at the block's pins depends on the skew itself.
+* Every memory read margin is met at ss and ff, the least with 0.044 ns to spare. The
+  margin counts the read data's own early delay to the register, so a change to the
+  placement or routing near the memories is judged again by the clock tree check.
 * A power-up reset shorter than six cycles of the running clock, with the other clock held
   low, leaves that side's gate enable and ``core_rst_n`` unknown until the switch finds the
   clock stopped, up to eight cycles of the running clock after ``rst_core_n`` rises (see

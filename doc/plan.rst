@@ -420,8 +420,8 @@ fixed beside the clock pins. Two clkinv_16 cells there drive the spine to the mi
 the die. From there an H-tree of three levels (buf_16, clkinv_16, buf_16) splits the core
 into quadrants twice. Each node holds as many cells as its children need, each cell driving
 at most four of the next, and the last level's cells stand among groups of at most twelve
-sinks within 150 um. In route-8 the levels hold 40, 128 and 377 cells, and 25 more drive
-the memories' read groups below. Those sinks are copies of
+sinks within 150 um. In route-9 the last level holds 434 leaf drivers, 33 of them for the
+memories' read groups (17 groups for the 23 read ports). Those sinks are copies of
 the units' clock gates, one for each group of ten registers within 50 um, leaf buffers for
 free registers, and the heads of memories that are only written. A balance step then puts
 delay cells in front of the leaf drivers and last cells that are clocked well ahead of the
@@ -492,16 +492,16 @@ the earliest at 3.213, the branches add 0.24 ns to the raw 0.58 ns, so route-8 m
 the latest sink at 3.71 ns, the derated skew stays within 0.55 ns (0.05 in hand) only if
 the earliest sink is no sooner than 3.41 ns, a raw window of 0.30 ns:
 
-============================================ ==================== ===================
-Figure (ss, rate A, raw arrivals)            route-8              Budget
-============================================ ==================== ===================
-shared path to the fan-out (c)               1.09 ns              1.09 ns or more
-latest sink (a), memories included           3.80 ns              3.71 ns
-earliest sink (b)                            3.21 ns              3.41 ns
-raw window (a - b)                           0.58 ns              0.30 ns
-derated insertion, rate B                    4.01 ns              3.95 ns
-derated skew                                 0.81 ns              0.55 ns
-============================================ ==================== ===================
+============================================ ========== ========== ==========
+Figure (ss, rate A, raw arrivals)            route-8    route-9    Budget
+============================================ ========== ========== ==========
+shared path to the fan-out (c)               1.09 ns    1.08 ns    1.09 ns
+latest sink (a), memories included           3.80 ns    3.89 ns    3.71 ns
+earliest sink (b)                            3.21 ns    3.36 ns    3.41 ns
+raw window (a - b)                           0.58 ns    0.53 ns    0.30 ns
+derated insertion, rate B                    4.01 ns    4.10 ns    3.95 ns
+derated skew                                 0.81 ns    0.79 ns    0.55 ns
+============================================ ========== ========== ==========
 
 Each nanosecond of tree below c costs 0.1 ns of derated skew, and a memory's offset costs
 about 2.7 times as much at ss as it gives at ff, so the window has to hold the memories'
