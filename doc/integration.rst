@@ -138,4 +138,4 @@ signoff/pending are listed in doc/release.rst. The limits that touch integration
   ``err_valid`` and ``dif_sel`` among them, may hold their power-up values until that core
   reset comes.
 * A clock that stops high is not handled.
-* Power (about 494 mW) and IR drop rest on the memories' typical view and are estimates.
+* Power (about 496 mW in route-9) and IR drop rest on the memories' typical view and are estimates.

@@ -1,5 +1,28 @@
+Release notes
+=============
+
+Since release 1.3
+-----------------
+
+No release 1.4 was made. route-9 (runs/route-9.rst), ``make signoff`` on commit 025d55c,
+gave SIGNOFF FAIL: the output budget of ``err_data[10]`` in rate A at ss is 0.024 ns short,
+and seven clock pins of the tree's second level have 0.910 ns of slew at ss against 0.75.
+Release 1.3 below remains the last signed-off layout. What changed since then:
+
+* The clock tree check reads insertion and skew as the timer does under OCV. On that
+  reading route-8's layout misses both targets (4.005 and 0.811 ns) and route-9's too
+  (4.096 and 0.789 ns); twenty trials did not meet them (runs/trials-9.rst).
+* The read margins count the read data's own delay; every one is met, the least with
+  0.044 ns at ff.
+* Each accumulator bank's read registers stand beside their bank, held in a placement
+  region that the scan step now keeps.
+* The register port's bank decode mutant is proved equivalent (tests/mutants/README.rst).
+
+Open items stand in signoff/pending: the derated clock targets, the output budget and the
+clock slew above.
+
 Release 1.3
-===========
+-----------
 
 Release 1.3 of ``mpt_top`` is the commit that adds this note, the same as commit ba4dfa3
 in every file that builds the layout (RTL, constraints, flow, tools and Makefile). Its

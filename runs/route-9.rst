@@ -70,3 +70,68 @@ bank on route-9's placed layout. On route-8's it failed:
    FAIL  port 0 read data of 6 accumulator banks taken within 100 um of the bank
          (u_accumulate.u_acc_im1.u_macro 619 um, u_accumulate.u_acc_pw1.u_macro 401 um,
          u_accumulate.u_acc_re0.u_macro 594 um, u_accumulate.u_acc_re1.u_macro 1263 um)
+
+Verdict
+-------
+
+.. code::
+
+   SIGNOFF FAIL mpt_top (not signed off): 26 passed; failed: slack, electrical; not
+   applicable: lock, frozen, rebuilt, levels, faults, record
+   fail output_setup/rate_a/ss_100C_1v60: -0.024275 ns (at least 0),
+        u_err_stream.head[10]$_DFFE_PP0P_/Q to err_data[10]; 2 of 68 endpoints miss
+   fail slew/rate_a/ss_100C_1v60: 7 pins over; worst clk_core_tree_1_0_5/A 0.9104 ns
+        (at most 0.75), clk_core_tree_1_0_7/A 0.909 ns (at most 0.75)
+        (the same in rate_b and shift)
+
+The output miss is the stream register behind ``err_data[10]``, clocked 0.19 ns later after
+the ECO than on the routed database; the third ECO round took the flow's own reading of it
+from 0.155 to 0.042 ns short, and the sign-off reads 0.024 ns. An earlier build of this
+commit's parent gave that register the kit's strongest size, which is slower (1.07 against
+0.80 ns clock-to-output at ss) and left it 0.28 ns short, so that rule was taken out. The
+slew miss is at the inputs of seven second-level cells, on nets from the middle of the die
+that are routed at twice the spacing since this layout; route-8, without that rule, met the
+limit there. That cause was not tested before the session's time ran out. Both items stand
+in signoff/pending with their figures.
+
+Every other check passed, DRC and LVS among them: worst setup elsewhere +0.088 ns (rate_a,
+ss), worst hold +0.077 ns (shift, ff), IR drop 0.072% on each rail and power 496 mW (both
+estimates on the memories' typical view).
+
+Own checks
+----------
+
+=================== ======= ==============================================================
+Check               Result  Figures
+=================== ======= ==============================================================
+floorplan           pass    every rule, and each bank's read registers within 100 um
+check-route         fail    err_data[10] 0.042 ns short in rate_a at ss, now listed
+check-clocks        fail    derated insertion 4.082 / 4.096 ns, skew 0.789 ns (listed);
+                            every read margin met
+scan-sim            pass    16 of 16 chains shift
+xcheck              pass    no control output unknown after reset
+switch-skew         pass    every case of the 30 runs
+switch-netlist      pass    every case, without delays and with the routed delays
+equivalence         pass    the synthesized and the routed netlist equal to the RTL
+=================== ======= ==============================================================
+
+``make port-budgets`` on the same build gave the worst slack of each port budget (ns):
+
+=================== ====== ================ ================
+Ports               Mode   Setup            Hold
+=================== ====== ================ ================
+sample inputs       rate_a +0.254           +0.697
+stream and dif_sel  rate_a -0.024           +1.526
+register port       rate_a +0.461           +0.360
+sample inputs       rate_b +1.139           +0.693
+stream and dif_sel  rate_b +0.973           +1.530
+register port       rate_b +0.411           +0.360
+=================== ====== ================ ================
+
+Not run
+-------
+
+``make views`` and ``signoff run --release`` were not run on this build, since the sign-off
+failed and no release was made from it. runs/signoff.csv keeps route-8's figures, the last
+signed-off layout's; this run's recorded figures were not committed. Continuous integration
+was not run in this session on these commits.

@@ -53,6 +53,7 @@ trials-9.rst    ff742d0  ECO (u14)     -0.482   -0.849   +0.105    none      0 r
 trials-9.rst    ff742d0  ECO (u15)     -0.300   -1.391   +0.105    none      0 router  6.379
 trials-9.rst    ff742d0  ECO (u16)     -0.055   -0.089   +0.105    none      0 router  6.379
 trials-9.rst    8a86d83  ECO (u18)     -0.334   -1.201   +0.105    none      0 router  6.379
+route-9.rst     025d55c  sign-off      -0.024   -0.027   +0.077    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -74,7 +75,9 @@ verdict was SIGNOFF PASS, and every own check passed.
 The u trials were built from the commits named with the flow changes that the next commit
 made (runs/trials-9.rst). u7's TNS and hold and u9's TNS were not kept, and
 u1 to u4 and u6 stopped before the ECO, in global routing or at the
-clock tree stage.
+clock tree stage. In route-9 the slack figures are the sign-off command's (WNS and TNS on
+the output budget of rate A, hold over every mode and corner); its verdict was SIGNOFF
+FAIL on that budget and on clock slew at ss.
 
 RTL freeze
 ----------
