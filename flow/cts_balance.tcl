@@ -9,6 +9,32 @@
 # balanced as every other register now.
 set read_lead 0.0
 set_propagated_clock [all_clocks]
+
+# Registers that launch the block's outputs have the output budget alone, after their clock's
+# insertion: in route-9 the stream register of err_data[10] sat behind a delay cell of this
+# balance (0.34 ns at ss) and missed its budget in rate A by 0.024 ns. Their leaves are
+# balanced to 0.2 ns ahead of the latest, which is inside the window that the other sinks
+# already span, and which in practice leaves them without a delay cell.
+set output_lead 0.2
+set output_launchers {}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  set cells [get_cells -quiet -of_objects $pin]
+  if { [llength $cells] == 0 } { continue }
+  set inst [sta::sta_to_db_inst $cells]
+  if { $inst eq "NULL" } { continue }
+  dict set output_launchers [$inst getName] 1
+}
+puts "registers that launch outputs: [dict size $output_launchers]"
+proc launches_outputs { inst } {
+  if { [dict exists $::output_launchers [$inst getName]] } { return 1 }
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } { continue }
+    foreach term [[$output getNet] getITerms] {
+      if { [$term isInputSignal] && [dict exists $::output_launchers [[$term getInst] getName]] } { return 1 }
+    }
+  }
+  return 0
+}
 proc driver_output { driver } {
   foreach term [$driver getITerms] {
     if { [$term isOutputSignal] } { return $term }
@@ -36,6 +62,12 @@ proc holds_reads { driver } {
 }
 set delays { sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.58 sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 }
+proc holds_outputs { driver } {
+  foreach term [[[driver_output $driver] getNet] getITerms] {
+    if { [$term isInputSignal] && [launches_outputs [$term getInst]] } { return 1 }
+  }
+  return 0
+}
 proc register_arrival { driver } {
   set latest ""
   foreach term [[[driver_output $driver] getNet] getITerms] {
@@ -59,6 +91,7 @@ for { set round 0 } { $round < 2 } { incr round } {
   foreach driver $leaf_drivers time $times {
     if { $time eq "" } { continue }
     set target [expr { [holds_reads $driver] ? $latest - $read_lead : $latest }]
+    if { [holds_outputs $driver] } { set target [expr { min($target, $latest - $output_lead) }] }
     set cell ""
     foreach { master delay } $delays {
       if { $target - $time > $delay } { set cell $master }
@@ -93,6 +126,7 @@ set latest [tcl::mathfunc::max {*}[lmap time $times read $reads { expr { $read ?
 set added 0
 foreach cell $last_cells time $times read $reads {
   set target [expr { $read ? $latest - $read_lead : $latest }]
+  if { [launches_outputs $cell] } { set target [expr { min($target, $latest - $output_lead) }] }
   set master ""
   foreach { candidate delay } $delays {
     if { $target - $time > $delay } { set master $candidate }

@@ -16,7 +16,9 @@ proc is_buffer { inst } {
 # repair already put there becomes the port buffer, since a later repair moved rst_reg_n's
 # reset flop onto the port net beside such a buffer. The sample clocks go
 # straight to the switch's gates, with a buffer for the switch's flops beside them, and the
-# other clock pins get clock buffers.
+# other clock pins get clock buffers. clk_scan's runs 1 mm on met4 to both scan muxes, and
+# as a clkbuf_4 it gave that net 0.769 ns edges at ss (trial v6, limit 0.75) once the ECO
+# had hung an antenna load on it, so the clock pins get clkbuf_8.
 set clock_ports { clk_reg clk_scan }
 set port_buffers {}
 set kept_buffers {}
@@ -35,7 +37,7 @@ foreach port [$block getBTerms] {
     set driver [$net getFirstOutput]
     set existing [expr { $driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1 ? [$driver getInst] : "" }]
   }
-  set cell [expr { $name in $clock_ports ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__buf_4" }]
+  set cell [expr { $name in $clock_ports ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_4" }]
   if { $existing ne "" } {
     $existing swapMaster [[ord::get_db] findMaster $cell]
     lappend kept_buffers [$existing getName]

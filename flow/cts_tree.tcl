@@ -251,3 +251,29 @@ global_connect
 detailed_placement
 puts "clk_core tree: [llength $sinks] sinks under [llength $leaf_drivers] leaf drivers"
 
+# Each trunk from the middle of the die ends on up to four second-level inverters, whose
+# inputs of 0.038 pF each were half of its load, and four inputs at the end of one trunk saw
+# 0.76 to 0.80 ns edges at ss against a limit of 0.75 (trials v1, v3 and v4). A second-level
+# inverter whose own net is light, at most 0.12 pF on the placed estimate, is a clkinv_8,
+# with half that input, and drives its net within 0.07 ns of the clkinv_16. Clock wires are
+# estimated only on propagated clocks.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_corner [sta::find_corner slow]
+set lighter 0
+set loads {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk_core_tree_\d+_\d+_\d+$} [$inst getName]]
+    || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16" } { continue }
+  set net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  set load [expr { [$net capacitance $slow_corner max] * 1e12 }]
+  lappend loads [format %.3f $load]
+  if { $load <= 0.12 } {
+    replace_cell [$inst getName] sky130_fd_sc_hd__clkinv_8
+    incr lighter
+  }
+}
+puts [format "second-level inverters on light nets made clkinv_8: %d of %d (loads %.3f to %.3f pF)" \
+  $lighter [llength $loads] [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+detailed_placement
+

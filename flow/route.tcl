@@ -25,18 +25,12 @@ proc corner_slack { corner delay } {
     [expr { [$worst slack] * 1e9 }] $total [llength $ends]]
 }
 
-# The spine and the upper levels of the clk_core tree run up to 1.5 mm each, and in route-8
-# the spine and two levels took 1.6 ns of every sink's insertion, mostly in charging those
-# wires. They are routed at twice the spacing, which takes off much of the coupling.
-create_ndr -name clock_spacing -spacing {met3:met4 *2}
-set spaced 0
-foreach net [$block getNets] {
-  if { [regexp {^clk_core_(spine\d+|tree(_\d+){2,4})_net$} [$net getName]] } {
-    assign_ndr -ndr clock_spacing -net [$net getName]
-    incr spaced
-  }
-}
-puts "clock nets at twice the spacing: $spaced"
+# The clock nets keep the default rule. At twice the spacing on met3 and met4, the router
+# took tree nets near the middle of the die down to met1 for up to 445 um, where the 40
+# trunks leave together: in route-9 two such nets rose from 0.44 to 1.19 kohm and seven
+# inputs at their ends read 0.91 ns edges at ss against a limit of 0.75. Trials with the
+# spine alone (v3) and with the spine and the trunks (v4) at twice the spacing read the
+# worst trunk's ends at 0.798 and 0.763 ns, against 0.773 ns with the default rule (v1).
 
 # Global routing on the full capacity of every layer. Any share held back for detailed
 # routing, 5% on met1 and met2 included, left overflow at the west mouth of the lowest
