@@ -347,3 +347,70 @@ requirements and the plan.
      - The plan restates both. The released ECO moves no clock leaf, and in the trials
        that did, a raised output register missed its pin by 0.06 ns (u19).
      - The sign-off's output budgets, and ``make port-budgets``.
+
+Clock tree after route-9
+------------------------
+
+The tree was changed again for route-9's sign-off misses (runs/trials-10.rst): light
+second-level inverters became clkinv_8, registers that launch outputs are balanced ahead
+of the latest, and clock nets lost the wider spacing. The clock tree section was reviewed
+once more by a reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D7
+     - The output-launching registers set the early end of the window, and nothing holds
+       them above the 3.41 ns floor of the skew budget. A leaf left without a delay cell
+       at route-9's earliest arrival already gives 0.59 ns of derated skew against the
+       budget's latest sink, and more against the built one.
+     - high
+     - No change yet. Without the lead (v2) ``err_data[10]`` missed its pin by 0.158 ns
+       on the flow's reading, so a ceiling per output path, taken from its routed
+       clock-to-pin delay, is the fix to try next. The skew miss stays listed.
+     - ``make check-clocks`` (0.687 ns in v7), and signoff/pending.
+   * - D8
+     - Clocking the stream's head registers early takes setup from the paths into them
+       and adds hold on the paths out of them, scan hops included. Their neighbours on the
+       same gate copies go without a delay cell with them.
+     - medium
+     - No change. The output launchers share leaves and gate copies with their neighbours
+       (the earliest sinks in v7 are such neighbours, ``u_err_stream.second``).
+     - The sign-off's setup and hold in every mode at ss, tt and ff (v7: +0.181 and
+       +0.099 ns, timing group alone).
+   * - D9
+     - The clkinv_8 choice follows each inverter's own net, so a trunk whose four
+       inverters all drive more than 0.12 pF keeps its full load, and siblings of
+       different size under one trunk need balance delays.
+     - medium
+     - No change. In v7 every trunk end met 0.75 ns at sign-off, those with four heavy
+       inverters included. No flow step checks a trunk's end slew before routing.
+     - The sign-off's slew check at ss.
+   * - D10
+     - With the default rule, clock nets couple at full strength to their neighbours,
+       the memories' head wires of up to 1.1 mm among them, where the read margin at ff
+       is taken.
+     - medium
+     - No change. Clock nets are held to met3 and met4 at the tree and routing stages.
+       Neither our checks nor the sign-off's timing analyse crosstalk, which stays an
+       open weakness.
+     - Not covered.
+   * - D11
+     - Nothing repairs clock slew after routing, and ``make check-clocks`` does not judge
+       clock slew.
+     - medium-low
+     - No change. The ECO leaves the tree's cells as built.
+     - The sign-off's slew check.
+   * - D12
+     - The plan's text disagrees with itself: the root budget table still shows a
+       clkbuf_16 spine, the latest sink's budget is given as 3.6, 3.71 and 3.76 ns, and
+       the ECO window was derived from 0.53 ns of skew while the budget is 0.55 ns.
+     - low
+     - The H-tree's cells now name the clkinv_8. The other items stand as written.
+     - The plan's clock tree section.

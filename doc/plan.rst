@@ -417,11 +417,14 @@ total                                                   3.6 ns
 As built, the root is the clock switch's two latch gates, a NAND of their inverted outputs
 (an OR's falling edge is twice as slow as its rising one) and the scan mux, a mux2_8, all
 fixed beside the clock pins. Two clkinv_16 cells there drive the spine to the middle of
-the die. From there an H-tree of three levels (buf_16, clkinv_16, buf_16) splits the core
+the die. From there an H-tree of three levels (buf_16, clkinv_16 or clkinv_8, buf_16) splits the core
 into quadrants twice. Each node holds as many cells as its children need, each cell driving
 at most four of the next, and the last level's cells stand among groups of at most twelve
-sinks within 150 um. In route-9 the last level holds 434 leaf drivers, 33 of them for the
-memories' read groups (17 groups for the 23 read ports). Those sinks are copies of
+sinks within 150 um. Each trunk from the middle to a quadrant's middle ends on up to four
+second-level inverters; one whose own net is light (at most 0.12 pF on the placed
+estimate) is a clkinv_8, whose input is half a clkinv_16's, so that the trunks' ends stay
+within the 0.75 ns slew limit at ss. In route-9 the last level holds 434 leaf drivers, 33
+of them for the memories' read groups (17 groups for the 23 read ports). Those sinks are copies of
 the units' clock gates, one for each group of ten registers within 50 um, leaf buffers for
 free registers, and the heads of memories that are only written. A balance step then puts
 delay cells in front of the leaf drivers and last cells that are clocked well ahead of the
@@ -455,7 +458,10 @@ looked up in the kit's Liberty.
   front of its data pin, where the read's setup slack at ss leaves 0.4 ns, at the clock
   tree stage and again at the ECO. A memory that still falls short gets a tail of inverter
   pairs behind its head.
-* The balance lines the read registers up with every other register.
+* The balance lines the read registers up with every other register. Registers that
+  launch the block's outputs are balanced to 0.2 ns ahead of the latest, since an output
+  budget counts the launching register's whole insertion; in practice their leaves get no
+  delay cell, and they set the early end of the window.
 * The ECO sizes each tail, shorter or longer, to the shortest one that meets both corners
   with 0.02 ns in hand, on the routed wires, and leaves the tree as the clock tree stage
   built it. Moving the balance's delay cells and lifting early leaves there toward a window
@@ -463,7 +469,9 @@ looked up in the kit's Liberty.
   raised sinks past that top and left output and read paths short of setup
   (runs/trials-9.rst). Setup, slew and hold are repaired after the tails, in the same ECO
   round, and the sign-off times hold in every mode.
-* The spine and the first two tree levels are routed at twice the spacing on met3 and met4.
+* Clock nets keep the default routing rule. At twice the spacing on met3 and met4, the
+  router took nets near the middle of the die, where the 40 trunks leave together, down
+  to met1, and their ends missed the slew limit (route-9).
 
 Insertion and skew are read as the timer reads clock latency and skew under OCV, since
 the specification gives every target at ss with OCV:

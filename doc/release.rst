@@ -7,19 +7,26 @@ Since release 1.3
 No release 1.4 was made. route-9 (runs/route-9.rst), ``make signoff`` on commit 025d55c,
 gave SIGNOFF FAIL: the output budget of ``err_data[10]`` in rate A at ss is 0.024 ns short,
 and seven clock pins of the tree's second level have 0.910 ns of slew at ss against 0.75.
-Release 1.3 below remains the last signed-off layout. What changed since then:
+Seven trials followed (runs/trials-10.rst), and commit 64f8ae2 carries the last of them
+(v7), whose layout passed every item of the sign-off command's timing group (setup
++0.181 ns, hold +0.099 ns, clock slew met). That layout was built from route-9's placed
+database and has not been signed off, since no ``make signoff`` from a clean checkout
+ended in this session. Release 1.3 below remains the last signed-off layout. What changed
+since then:
 
 * The clock tree check reads insertion and skew as the timer does under OCV. On that
-  reading route-8's layout misses both targets (4.005 and 0.811 ns) and route-9's too
-  (4.096 and 0.789 ns); twenty trials did not meet them (runs/trials-9.rst).
-* The read margins count the read data's own delay; every one is met, the least with
-  0.044 ns at ff.
+  reading route-8's layout misses both targets (4.005 and 0.811 ns). Trial v7 meets
+  insertion (3.948 and 3.962 ns) and misses skew (0.687 ns), which stays listed.
+* The read margins count the read data's own delay; every one is met at ss and ff.
 * Each accumulator bank's read registers stand beside their bank, held in a placement
   region that the scan step now keeps.
+* Second-level inverters on light nets are clkinv_8, registers that launch outputs keep
+  their leaves free of balance delays, clock nets keep the default routing rule, and the
+  clk_reg and clk_scan pins get clkbuf_8.
 * The register port's bank decode mutant is proved equivalent (tests/mutants/README.rst).
 
-Open items stand in signoff/pending: the derated clock targets, the output budget and the
-clock slew above.
+The derated skew stands in signoff/pending. Release 1.4 needs a ``make signoff`` from a
+clean checkout of e13281e or later, then ``make views`` and ``signoff run --release``.
 
 Release 1.3
 -----------

@@ -54,6 +54,7 @@ trials-9.rst    ff742d0  ECO (u15)     -0.300   -1.391   +0.105    none      0 r
 trials-9.rst    ff742d0  ECO (u16)     -0.055   -0.089   +0.105    none      0 router  6.379
 trials-9.rst    8a86d83  ECO (u18)     -0.334   -1.201   +0.105    none      0 router  6.379
 route-9.rst     025d55c  sign-off      -0.024   -0.027   +0.077    none      0 (deck)  6.379
+trials-10.rst   64f8ae2  ECO (v7)      +0.181   0.000    +0.099    none      0 router  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -77,7 +78,8 @@ made (runs/trials-9.rst). u7's TNS and hold and u9's TNS were not kept, and
 u1 to u4 and u6 stopped before the ECO, in global routing or at the
 clock tree stage. In route-9 the slack figures are the sign-off command's (WNS and TNS on
 the output budget of rate A, hold over every mode and corner); its verdict was SIGNOFF
-FAIL on that budget and on clock slew at ss.
+FAIL on that budget and on clock slew at ss. For v7 they are the sign-off command's timing group alone, run on the trial's build; that
+layout was not signed off.
 
 RTL freeze
 ----------
