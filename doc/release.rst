@@ -9,9 +9,10 @@ gave SIGNOFF FAIL: the output budget of ``err_data[10]`` in rate A at ss is 0.02
 and seven clock pins of the tree's second level have 0.910 ns of slew at ss against 0.75.
 Seven trials followed (runs/trials-10.rst), and commit 64f8ae2 carries the last of them
 (v7), whose layout passed every item of the sign-off command's timing group (setup
-+0.181 ns, hold +0.099 ns, clock slew met). That layout was built from route-9's placed
-database and has not been signed off, since no ``make signoff`` from a clean checkout
-ended in this session. Release 1.3 below remains the last signed-off layout. What changed
++0.181 ns, hold +0.099 ns, clock slew met). A clean build of e13281e in continuous
+integration (passed, 10 min 47 s) gave the same ECO database byte for byte, but that
+layout has not been signed off, since no ``make signoff`` from a clean checkout ended in
+this session. Release 1.3 below remains the last signed-off layout. What changed
 since then:
 
 * The clock tree check reads insertion and skew as the timer does under OCV. On that

@@ -107,8 +107,10 @@ The changes of v7 are commit 64f8ae2, and the pending rows of route-9's two sign
 were removed in e13281e. A ``make signoff`` from a clean checkout of e13281e was started
 and stopped during synthesis, because it could not end within the session's time, so v7's
 layout is not signed off, and neither ``make views`` nor ``signoff run --release`` ran.
-v7 was built from route-9's placed database, which a clean build of e13281e reproduces
-only if every stage before the clock tree is unchanged, as its inputs are.
+Continuous integration (``.ci/run`` with an empty HOME) then passed on a clean clone of
+e13281e in 10 min 47 s, the routing gate and both equivalence proofs included, and the ECO
+database that it built from nothing (eco.def) is byte for byte v7's, so v7's layout is
+what a clean build of that commit gives.
 
 .. image:: trial-v7.png
    :width: 480
