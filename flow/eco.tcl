@@ -75,31 +75,51 @@ if { $first } {
 }
 puts "ECO: [llength $tail_cells] heads and cells in new memory tails"
 
-# Antenna diodes for the nets that the open checker finds on the routed DEF. Each gets a diode
-# beside the pin that it names, and is routed again.
+# Antenna repair for the nets that the open checker finds on the routed DEF. The report names
+# every gate pin of such a net, and only the pins with a VIOLATED line break a rule. A cell's
+# input gets a diode beside it. A memory's input gets a buffer of its own beside it, so that
+# the wire into the memory is short and the long wire ends on a cell's input, whose diodes
+# and driver the checker counts: at a memory's pin it counts none. With a diode beside the
+# net's first pin, and then beside the memory's pin, u_tap1's din0[28] stayed at 2380 against
+# 400 through all three rounds (the first sign-off of commit 19a1053, and trial w1), behind a
+# met4 wire of 87 um from a driver 270 um away. The new cells' nets are routed again.
 set diodes {}
+set antenna_buffers {}
 set net NULL
+set pin NULL
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(STAGE_DIR)/${from}_antennas.rpt]
 foreach line [split [read $report] "\n"] {
-  if { [regexp {^Net: (\S+)} $line -> net_name] } { set net [$block findNet $net_name] }
-  if { [regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name] && $net ne "NULL" } {
+  if { [regexp {^Net: (\S+)} $line -> net_name] } {
+    set net [$block findNet $net_name]
+    set pin NULL
+  }
+  if { [regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name] } { set pin [list $inst_name $pin_name] }
+  if { [string match *VIOLATED* $line] && $net ne "NULL" && $pin ne "NULL" } {
+    lassign $pin inst_name pin_name
+    set pin NULL
     set inst [$block findInst $inst_name]
     set box [[$inst findITerm $pin_name] getBBox]
     set y [$box yMin]
     if { [[$inst getMaster] isBlock] } {
       set edge [$inst getBBox]
-      set y [expr { $y - [$edge yMin] < [$edge yMax] - $y ? [$edge yMin] - 4 * [$block getDbUnitsPerMicron] : [$edge yMax] + [$block getDbUnitsPerMicron] }]
+      set y [expr { $y - [$edge yMin] < [$edge yMax] - $y ? [$edge yMin] - 4 * $dbu : [$edge yMax] + $dbu }]
+      set name [string map {[ _ ] _ . _} ${inst_name}_${pin_name}]_${to}_antenna
+      lappend antenna_buffers [insert_buffer -load_pins [get_pins $inst_name/$pin_name] \
+        -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name $name -net_name $name \
+        -location [list [expr { [$box xMin] / double($dbu) }] [expr { $y / double($dbu) }]]]
+      continue
     }
     set diode [odb::dbInst_create $block $diode_master "[regsub -all {[][]} [$net getName] _]_${to}_antenna[llength $diodes]"]
     [$diode findITerm DIODE] connect $net
     $diode setLocation [$box xMin] $y
     $diode setPlacementStatus PLACED
     lappend diodes $diode
-    set net NULL
   }
 }
 close $report
+puts "ECO: [llength $antenna_buffers] antenna buffers at memory inputs"
 puts "ECO: [llength $diodes] antenna diodes"
 
 # Repair, with setup 0.1 ns in hand as in the routing stage, and the scan ports' nets freed
