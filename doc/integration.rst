@@ -121,14 +121,15 @@ have a typical Liberty view only, so every model is an estimate.
 Known limits
 ------------
 
-The layout is route-9's (runs/route-9.rst). Its sign-off verdict and the items in
-signoff/pending are listed in doc/release.rst. The limits that touch integration are these.
+The layout is route-10's (runs/route-10.rst), release 1.4. Its sign-off verdict and the
+item in signoff/pending are listed in doc/release.rst. The limits that touch integration
+are these.
 
-* clk_core's insertion and skew miss their targets on the derated reading: 4.082 ns
-  (rate_a) and 4.096 ns (rate_b) late-derated insertion, and 0.789 ns of skew with the
-  shared path's pessimism removed (0.533 ns raw). A chip-level timing run sees the same
-  arrivals in the timing models; nothing at the block's pins depends on the skew itself.
-* Every memory read margin is met at ss and ff, the least with 0.044 ns to spare. The
+* clk_core's skew misses its target on the derated reading: 0.687 ns with the shared
+  path's pessimism removed (0.444 ns raw), against 0.6. Late-derated insertion is met,
+  3.948 ns (rate_a) and 3.962 ns (rate_b). A chip-level timing run sees the same arrivals
+  in the timing models; nothing at the block's pins depends on the skew itself.
+* Every memory read margin is met at ss and ff, the least with 0.054 ns to spare. The
   margin counts the read data's own early delay to the register, so a change to the
   placement or routing near the memories is judged again by the clock tree check.
 * A power-up reset shorter than six cycles of the running clock, with the other clock held
@@ -138,4 +139,5 @@ signoff/pending are listed in doc/release.rst. The limits that touch integration
   ``err_valid`` and ``dif_sel`` among them, may hold their power-up values until that core
   reset comes.
 * A clock that stops high is not handled.
-* Power (about 496 mW in route-9) and IR drop rest on the memories' typical view and are estimates.
+* Power (about 497 mW in route-10) and IR drop rest on the memories' typical view and are
+  estimates.

@@ -55,6 +55,10 @@ trials-9.rst    ff742d0  ECO (u16)     -0.055   -0.089   +0.105    none      0 r
 trials-9.rst    8a86d83  ECO (u18)     -0.334   -1.201   +0.105    none      0 router  6.379
 route-9.rst     025d55c  sign-off      -0.024   -0.027   +0.077    none      0 (deck)  6.379
 trials-10.rst   64f8ae2  ECO (v7)      +0.181   0.000    +0.099    none      0 router  6.379
+route-10.rst    19a1053  sign-off      +0.181   0.000    +0.099    none      0 (deck)  6.379
+route-10.rst    19a1053  ECO (w1)      +0.105   0.000    +0.104    none      0 router  6.379
+route-10.rst    b7e669d  ECO (w2)      +0.105   0.000    +0.104    none      0 router  6.379
+route-10.rst    b7e669d  sign-off      +0.181   0.000    +0.099    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -80,6 +84,10 @@ clock tree stage. In route-9 the slack figures are the sign-off command's (WNS a
 the output budget of rate A, hold over every mode and corner); its verdict was SIGNOFF
 FAIL on that budget and on clock slew at ss. For v7 they are the sign-off command's timing group alone, run on the trial's build; that
 layout was not signed off.
+In route-10 the slack figures are the sign-off command's; its first run (19a1053) gave
+SIGNOFF FAIL on one antenna, and its second (b7e669d) SIGNOFF PASS. For w1 and w2 they are
+the flow's own after the ECO (hold at ff), on the first run's routed database; each was
+judged by the sign-off's antenna check alone, w1 failing and w2 passing.
 
 RTL freeze
 ----------
