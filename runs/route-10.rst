@@ -139,6 +139,16 @@ ns to the raw 0.44 ns. The miss stands in signoff/pending under ``clock_tree``, 
 attempts of runs/trials-9.rst (u1 to u20) and runs/trials-10.rst (v1 to v7). Every read
 margin is met at ss and ff in both rates, the least 0.054 ns (u_coef1, ff).
 
+Why the early end stays where it is, read from this run's arrivals and the balance (not
+tried in a layout): the balance raises a leaf only by whole delay cells, the least of which
+it counts as 0.25 ns (a clkbuf_2; the kit's Liberty gives a clkbuf_1 or buf_1 0.28 ns at ss
+with a light load, so no smaller clock cell exists). The leaf of ``err_valid`` and its
+neighbours is targeted 0.2 ns below the latest sink, and on the routed arrivals it stands
+0.244 ns below that target, less than one step; its path in the check shows no delay cell
+(clk_core_leaf168 hangs straight on its trunk). Narrowing the
+window below 0.44 ns raw therefore needs a finer lever than a delay cell, such as a weaker
+leaf driver, or a lead per output path (design review, D7).
+
 Own checks
 ----------
 
@@ -180,5 +190,22 @@ Views and release run
 and VDD and VSS on met5), with the keep-out closed on 11 layers, and all nine timing models
 read back with 188 pins.
 
-``signoff run --release`` was still running on the same build when this record was first
-committed; its result follows in the next revision of this record.
+``signoff run --release`` then ran on the same build, with signoff/pending as of b7e669d,
+in 38 minutes:
+
+.. code::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mpt_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compared the figures with the runs/signoff.csv that ``--record`` had
+written in the clone, which is the one committed here. The lock check is not applicable in
+a clone outside the project's checkout; in the checkout, ``signoff run --only lock`` passed
+(2 of 2 items) on this commit's limits.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME passed on a clean clone of commit ec2a0d3, which has the
+layout files of b7e669d, in 16 min 6 s, and its ECO database (eco.def) was byte for byte
+route-10's.
