@@ -15,6 +15,11 @@ module mpt_tb;
   localparam int REOPEN_MARGIN = 64;
   localparam int REG_WAIT_LIMIT = 3000;
   localparam int REG_FAST_LIMIT = 4;
+  localparam int REG_TIMEOUT_CYCLES = 1024;
+  localparam int REG_TIMEOUT_LIMIT = REG_TIMEOUT_CYCLES + 6;
+  localparam int DEAD_RESET_CYCLES = 12;
+  localparam int INDEX_ROUNDS = 6;
+  localparam int INDEX_FRAMES = 8;
   localparam int DEAD_START_CYCLES = 64;
   localparam int START_WAIT_LIMIT = DEAD_START_CYCLES / 2 + 60;
   localparam int ERROR_LIMIT = 20;
@@ -22,6 +27,7 @@ module mpt_tb;
   localparam realtime LOOK_DELAY = 0.5;
   localparam realtime WATCHDOG_NS = 4.0e6;
   localparam realtime SCAN_HALF_PERIOD = 25.0;
+  localparam realtime REG_PERIOD = 20.0;
 
   // register map
   localparam int ADDR_CTRL = 'h000;
@@ -121,11 +127,13 @@ module mpt_tb;
   realtime low_a;
   realtime rise_a;
   realtime rise_b;
+  realtime rise_reg;
 
   // core side, counted on the running sample clock
   bit on_b;
   bit core_judging;
   int cycle;
+  realtime cycle_time;
   logic [1:0] select_before;
   logic valid_before;
   logic [31:0] data_before;
@@ -138,6 +146,7 @@ module mpt_tb;
   bit start_expected;
   bit stopping;
   int stop_cycle;
+  int stop_seen_cycle;
   bit handover_pending;
   bit closing_expected;
   bit handover_armed;
@@ -221,6 +230,7 @@ module mpt_tb;
   logic [31:0] request_data;
   bit request_acked;
   int request_linger;
+  int request_waited;
   int reg_wait_limit;
 
   // configuration sets of the reconfigure run
@@ -318,12 +328,14 @@ module mpt_tb;
 
   initial begin
     clk_reg = 1'b0;
+    rise_reg = -1.0;
     #16.1;
     forever begin
       clk_reg = 1'b1;
-      #10.0;
+      rise_reg = $realtime;
+      #(REG_PERIOD / 2.0);
       clk_reg = 1'b0;
-      #10.0;
+      #(REG_PERIOD / 2.0);
     end
   end
 
@@ -367,6 +379,7 @@ module mpt_tb;
     on_b = 0;
     core_judging = 0;
     cycle = 0;
+    cycle_time = 0.0;
     select_before = 2'b00;
     valid_before = 1'b0;
     data_before = 32'h0;
@@ -377,6 +390,7 @@ module mpt_tb;
     start_expected = 0;
     stopping = 1;
     stop_cycle = 0;
+    stop_seen_cycle = -1;
     handover_pending = 0;
     closing_expected = 0;
     handover_armed = 0;
@@ -592,6 +606,7 @@ module mpt_tb;
     valid = err_valid;
     data = err_data;
     cycle++;
+    cycle_time = $realtime - DRIVE_DELAY;
     started = 0;
     ended = 0;
 
@@ -658,6 +673,7 @@ module mpt_tb;
     end else if (new_select === 2'b00) begin
       if (!stopping)
         fail("dif_sel fell to 00 while the tracker runs");
+      stop_seen_cycle = cycle;
     end else if (old_select === 2'b00) begin
       if (new_select !== 2'b01)
         fail("the first dwell after a start is not azimuth");
@@ -945,6 +961,7 @@ module mpt_tb;
   initial begin
     request_pending = 0;
     request_linger = 0;
+    request_waited = 0;
     reg_wait_limit = REG_WAIT_LIMIT;
     forever begin
       wait (request_pending == 1);
@@ -983,6 +1000,7 @@ module mpt_tb;
         break;
       end
     end
+    request_waited = waited;
 
     // a slow processor keeps the request up after the acknowledge
     for (int i = 0; i < request_linger && request_acked && !finished; i++) begin
@@ -1128,6 +1146,26 @@ module mpt_tb;
     if (status[1] !== target)
       fail($sformatf("STATUS.RATE is %b on clk_%s %s", status[1], target ? "b" : "a", what));
     on_b = target;
+  endtask
+
+  // A core access that the core cannot answer, because clk_core is stopped or the core is in
+  // reset, must still be acknowledged once the register port's time-out has run.
+  task automatic timed_access(input bit write, input int address, input logic [31:0] value, input bit aligned,
+                              input string what, output bit acked);
+    logic [31:0] data;
+    string kind;
+    kind = write ? "write" : "read";
+    reg_wait_limit = REG_TIMEOUT_LIMIT;
+    reg_access(write, address, value, aligned, data, acked);
+    reg_wait_limit = REG_WAIT_LIMIT;
+    if (acked && request_waited > REG_TIMEOUT_LIMIT)
+      fail($sformatf("register port time-out: reg_ack after %0d clk_reg cycles for the %s of %h %s", request_waited,
+                     kind, address[11:0], what));
+    else if (acked)
+      $display("%s of %h %s: reg_ack after %0d clk_reg cycles", kind, address[11:0], what, request_waited);
+    else
+      fail($sformatf("register port time-out: no reg_ack within %0d clk_reg cycles for the %s of %h %s",
+                     REG_TIMEOUT_LIMIT, kind, address[11:0], what));
   endtask
 
   // With EN high the tracker may already run again, so RUNNING is not checked then.
@@ -1697,6 +1735,11 @@ module mpt_tb;
       end
     join
     $display("collide: %0d coef writes and %0d bin writes aimed at the read address", aimed_coef, aimed_bin);
+
+    // then stops that leave the sequencer's index at 1, each followed by a start
+    disable_tracking();
+    wait_cycles(STOP_MARGIN + 10);
+    restart_at_index_one();
   endtask
 
   // Nothing from before EN low may leave after the next start.
@@ -1738,6 +1781,96 @@ module mpt_tb;
     enable(SAMPLES_REPLAY);
   endtask
 
+  // EN low is aimed so that the tracker stops on the second edge of a frame, which leaves the
+  // sequencer's index at 1, and EN comes back some time later. The write leaves on a clk_reg
+  // edge and crosses to clk_a, so the stop is the first clk_a edge that comes a settling time
+  // after the write, and only frames whose second edge falls well between two such points can
+  // be hit. Every round narrows the bounds on that time from the stop it saw, and aims at the
+  // frame ahead that lies best for the middle of the bounds. The index left is one less than
+  // the stop's edge in the frame, since the stop takes the edge that would capture that
+  // position, and the rounds that left it at 1 are counted.
+  task automatic restart_at_index_one();
+    realtime settle_low;
+    realtime settle_high;
+    realtime settle;
+    realtime target;
+    realtime issue;
+    realtime miss;
+    realtime best_miss;
+    realtime best_issue;
+    realtime seen;
+    int frame_start;
+    int best_frame;
+    int index_left;
+    int hits;
+    logic [31:0] data;
+    bit acked;
+    // wide bounds for the first round
+    settle_low = 0.0;
+    settle_high = 20.0 * period_a;
+    hits = 0;
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+    for (int round = 0; round < INDEX_ROUNDS && !finished; round++) begin
+      wait_start($sformatf("in round %0d", round));
+      wait_words(2, 2 * run_limit());
+
+      // frames start every N cycles from the run's first dwell
+      settle = (settle_low + settle_high) / 2.0;
+      frame_start = start_cycle[0] + ((cycle - start_cycle[0]) / N + 1) * N;
+      best_miss = REG_PERIOD;
+      best_frame = frame_start;
+      best_issue = 0.0;
+      for (int ahead = 0; ahead < INDEX_FRAMES; ahead++) begin
+        target = cycle_time + (frame_start + N * ahead + 2 - cycle) * period_a;
+        issue = rise_reg + DRIVE_DELAY + $floor((target - settle - rise_reg - DRIVE_DELAY) / REG_PERIOD) * REG_PERIOD;
+        miss = target - settle - issue - period_a / 2.0;
+        if (miss < 0.0)
+          miss = -miss;
+        if (issue > $realtime + REG_PERIOD && miss < best_miss) begin
+          best_miss = miss;
+          best_frame = frame_start + N * ahead;
+          best_issue = issue;
+        end
+      end
+      frame_start = best_frame;
+      #(best_issue - $realtime);
+      stop_begin();
+      stop_seen_cycle = -1;
+      reg_access(1, ADDR_CTRL, {30'h0, model_ctrl[1], 1'b0}, 1, data, acked);
+      sample_mode = SAMPLES_IDLE;
+      wait_cycles(STOP_MARGIN);
+      if (stop_seen_cycle < 0) begin
+        fail($sformatf("dif_sel did not fall to 00 in round %0d", round));
+        return;
+      end
+
+      // the stop is the first edge at least the settling time after the write
+      seen = cycle_time + (stop_seen_cycle - cycle) * period_a - best_issue;
+      if (seen - period_a > settle_low)
+        settle_low = seen - period_a;
+      if (seen < settle_high)
+        settle_high = seen;
+      if (settle_low >= settle_high) begin
+        settle_low = seen - period_a;
+        settle_high = seen;
+      end
+      index_left = (stop_seen_cycle - frame_start - 1 + N) % N;
+      if (index_left == 1)
+        hits++;
+      $display("round %0d: stop on edge %0d of the frame, %0.1f ns after the EN write, index %0d", round,
+               stop_seen_cycle - frame_start, seen, index_left);
+
+      // a different pause before each start
+      wait_cycles(STOP_MARGIN + 37 * round);
+      enable(SAMPLES_REPLAY);
+    end
+
+    wait_start("after the last round");
+    if (hits == 0)
+      fail($sformatf("none of %0d rounds left the sequencer's index at 1", INDEX_ROUNDS));
+  endtask
+
   // The core holds a prior set, then the case's set is written and EN follows at once, so the
   // first dwell shows whether EN waited for the configuration. The PHASE write starts a
   // transfer to the core and the SCALE write just after it needs the next one. A third set is
@@ -1770,18 +1903,6 @@ module mpt_tb;
       check_reg(address);
   endtask
 
-  // clk_a has been held low since time 0, and the core started on clk_b alone when RATE_SEL
-  // was written after the resets. Then the same case runs on clk_a alone after a second reset
-  // of both sides, and then each clock stops low while the core runs on it, with the tracker
-  // stopped, and RATE_SEL moves to the other one. Each stopped clock starts again in the middle
-  // of a later run, and the words must not notice.
-  task automatic power_up_one_clock();
-    release_resets(0);
-    write_reg(ADDR_CTRL, 32'h2);
-    expect_core_clock(1, "with clk_a held low since power-up");
-    check_core_reset_values();
-  endtask
-
   // The word count of the run before stays until dif_sel leaves 00, so each run waits for that.
   task automatic wait_start(input string what);
     int begin_cycle;
@@ -1800,12 +1921,19 @@ module mpt_tb;
       fail($sformatf("dif_sel did not move from azimuth to elevation %s", what));
   endtask
 
+  // clk_a has been held low since time 0. The first access after the resets is a table write,
+  // which only the register port's time-out ends, and the core starts on clk_b alone when
+  // RATE_SEL is written. Register resets alone follow at rate B. Then the same case runs on
+  // clk_a alone after a second reset of both sides, and then each clock stops low while the
+  // core runs on it, with the tracker stopped, and RATE_SEL moves to the other one. Each
+  // stopped clock starts again in the middle of a later run, and the words must not notice.
   task automatic run_oneclock();
     enable(SAMPLES_REPLAY);
     set_ready(READY_HIGH);
     wait_start("on clk_b alone");
     finish_case();
     check_axes("on clk_b alone");
+    register_resets_on_clk_b();
 
     // both resets, clk_b stopped in them and clk_a started for the first time
     core_reset_assert();
@@ -1853,6 +1981,83 @@ module mpt_tb;
     enable(SAMPLES_REPLAY);
     set_ready(READY_HIGH);
     wait_start("after clk_b stopped");
+  endtask
+
+  // Both resets together with clk_a held low, released at once. The bench counts core cycles
+  // on clk_b, the only sample clock that runs.
+  task automatic dead_clock_resets();
+    stop_begin();
+    set_ready(READY_LOW);
+    sample_mode = SAMPLES_IDLE;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reg_reset_time = $realtime;
+    model_reset_registers();
+    repeat (DEAD_RESET_CYCLES) @(posedge reg_clock);
+    #(DRIVE_DELAY);
+    on_b = 1;
+    delivered_total = 0;
+    drops_total = 0;
+    overflow_model = 0;
+    reg_judging = 1;
+    core_judging = 1;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // RATE_SEL is still A after the resets, so clk_core cannot start, and software's first
+  // access is the first table write. Its outcome is open, so the table word is marked
+  // unknown and loaded again. Without the time-out the port stays busy, and both resets are
+  // given again so that the run can go on to the register reset below.
+  task automatic power_up_dead_clock();
+    bit acked;
+    dead_clock_resets();
+    timed_access(1, ADDR_COEF0, case_coef[0], 0, "at power-up with clk_a held low", acked);
+    if (acked && request_waited < REG_TIMEOUT_CYCLES)
+      fail($sformatf("the write at power-up with clk_a held low was acknowledged after %0d clk_reg cycles, before the time-out",
+                     request_waited));
+    coef_known[0] = 0;
+    if (!acked) begin
+      $display("both resets again to free the register port");
+      dead_clock_resets();
+    end
+
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_core_clock(1, "after the first table write at power-up");
+    check_core_reset_values();
+  endtask
+
+  // A register reset alone returns RATE_SEL to A while the core runs on clk_b, so clk_core is
+  // handed to the stopped clk_a and stops. The STATUS read on the first edge after the reset
+  // must still be acknowledged, and the tracker must come back at rate B after CTRL is written.
+  task automatic register_resets_on_clk_b();
+    string what;
+    bit acked;
+    for (int low_cycles = 2; low_cycles <= 6; low_cycles++) begin
+      what = $sformatf("after a register reset of %0d cycles", low_cycles);
+      enable(SAMPLES_REPLAY);
+      set_ready(READY_HIGH);
+      wait_start(what);
+      wait_words(2, 2 * run_limit());
+
+      reg_reset_assert();
+      repeat (low_cycles) @(posedge reg_clock);
+      #(DRIVE_DELAY);
+      rst_reg_n = 1'b1;
+      timed_access(0, ADDR_STATUS, 32'h0, 1, what, acked);
+      if (!acked)
+        finish_run();
+
+      write_reg(ADDR_CTRL, 32'h2);
+      expect_core_clock(1, what);
+      configure();
+    end
+
+    enable(SAMPLES_REPLAY);
+    set_ready(READY_HIGH);
+    wait_start("after the last register reset");
+    finish_case();
+    check_axes("after the register resets");
   endtask
 
   // Scan mode with scan_en low: clk_scan clocks both sides of the register port and the
@@ -1924,14 +2129,17 @@ module mpt_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case_name = test_name == "resets" || test_name == "disable" || test_name == "oneclock" ? "restart" :
-                test_name == "bins" ? "cleared" : test_name;
+    case (test_name)
+      "resets", "disable", "oneclock": case_name = "restart";
+      "bins": case_name = "cleared";
+      default: case_name = test_name;
+    endcase
     @(posedge reg_clock);
     load_case(case_name);
-    if (test_name == "oneclock")
-      power_up_one_clock();
-    else
-      power_up(case_rate_b);
+    case (test_name)
+      "oneclock": power_up_dead_clock();
+      default: power_up(case_rate_b);
+    endcase
     prepare_case();
     case (test_name)
       "workload": run_workload();
