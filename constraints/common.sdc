@@ -17,7 +17,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The memories have a typical view only, so they get twice the margin.
+# The memories have a typical view only, so their clock-to-output delays get twice the
+# margin. Their setup and hold checks come unchanged from that typical 25 C view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 

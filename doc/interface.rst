@@ -135,7 +135,15 @@ read.
 An access to a configuration register is answered by the register clock domain within
 four clk_reg cycles. An access that needs the core crosses to clk_core and back, which
 takes about 6 clk_reg cycles plus 6 clk_core cycles, and waits while clk_core is stopped
-(during a rate change) or the core is in reset.
+or the core is in reset.
+
+That wait ends after 1024 clk_reg cycles. An access that the core has not answered by then
+is acknowledged with ``reg_rdata`` 0, within 1030 clk_reg cycles of ``reg_req``
+rising, so the port is always free again for a write to CTRL. This covers RATE_SEL on a clock
+that does not run, at power-up or after rst_reg_n alone has returned RATE_SEL to A. A
+timed-out write is either done once clk_core runs again, before any later core access, or
+dropped, and which of the two is not specified, so software repeats it once STATUS.RATE
+shows the selected clock.
 
 Register map
 ~~~~~~~~~~~~
@@ -283,7 +291,8 @@ rst_reg_n alone                 CTRL and configuration return to their reset val
                                 drops its side of it and answers the reset before the
                                 register side takes a new core access.
 Access during either reset      Not taken. ``reg_ack`` stays low while rst_reg_n is low.
-                                A core access waits while the core is in reset.
+                                A core access waits while the core is in reset, up to the
+                                time-out of the register port.
 Access in the first cycle after Taken and answered normally.
 a reset ends
 =============================== =========================================================

@@ -13,6 +13,7 @@ module mpt_channelizer #(
 
   input  logic [31:0]     sample,
   input  logic [LOGN-1:0] index,
+  input  logic            read,
   output logic [15:0]     sum_re,
   output logic [15:0]     sum_im,
   output logic [15:0]     dif_re,
@@ -52,14 +53,16 @@ module mpt_channelizer #(
     .gclk        (read_clk)
   );
 
-  // The writes of the last two reads land after run falls. Run must stay low for two cycles
-  // at a restart, or a new read of the last address read meets its write.
+  // The macros are read only while the sequencer's index is valid, which leaves out the
+  // first cycle after a start, when the index still holds the position at the last stop.
+  // The writes of the last two reads land on the two edges after run falls, and the first read
+  // after a start comes one edge after them at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      read_issued <= run;
+      read_issued <= read;
       write_pending <= read_issued;
     end
   end
@@ -108,7 +111,7 @@ module mpt_channelizer #(
     .rw_addr  (write_address),
     .rw_wdata (current_sample),
     .rw_rdata (),
-    .rd_en    (run),
+    .rd_en    (read),
     .rd_addr  (read_address),
     .rd_rdata (tap_rdata[0])
   );
@@ -120,7 +123,7 @@ module mpt_channelizer #(
     .rw_addr  (write_address),
     .rw_wdata (tap_word[0]),
     .rw_rdata (),
-    .rd_en    (run),
+    .rd_en    (read),
     .rd_addr  (read_address),
     .rd_rdata (tap_rdata[1])
   );
@@ -132,7 +135,7 @@ module mpt_channelizer #(
     .rw_addr  (write_address),
     .rw_wdata (tap_word[1]),
     .rw_rdata (),
-    .rd_en    (run),
+    .rd_en    (read),
     .rd_addr  (read_address),
     .rd_rdata (tap_rdata[2])
   );
@@ -144,7 +147,7 @@ module mpt_channelizer #(
     .rw_addr  (coef_addr[7:0]),
     .rw_wdata (coef_wdata),
     .rw_rdata (coef_access_rdata[0]),
-    .rd_en    (run),
+    .rd_en    (read),
     .rd_addr  (read_address),
     .rd_rdata (coef_stream_rdata[0])
   );
@@ -156,7 +159,7 @@ module mpt_channelizer #(
     .rw_addr  (coef_addr[7:0]),
     .rw_wdata (coef_wdata),
     .rw_rdata (coef_access_rdata[1]),
-    .rd_en    (run),
+    .rd_en    (read),
     .rd_addr  (read_address),
     .rd_rdata (coef_stream_rdata[1])
   );
@@ -236,7 +239,7 @@ module mpt_channelizer #(
 
   // A write to the word that port 1 reads in this cycle waits, because the macro allows no
   // read and write of one address in a cycle. The read address moves on every cycle.
-  assign access_wait = coef_we && run && coef_addr[7:0] == read_address;
+  assign access_wait = coef_we && read && coef_addr[7:0] == read_address;
   assign access_go = access_pending && !access_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin

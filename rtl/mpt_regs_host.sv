@@ -3,7 +3,8 @@
 // leave through two four-phase level handshakes, each with its data loaded a cycle before its
 // request rises and held until the acknowledge has been seen low again. A reset of either side
 // is answered through a pair of levels before any new request is raised, so an acknowledge
-// left over from before a reset can never complete a later access.
+// left over from before a reset can never complete a later access. A core access that clk_core
+// leaves unanswered for 1024 cycles is answered with 0, so the port is free again for CTRL.
 module mpt_regs_host (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -79,6 +80,9 @@ module mpt_regs_host (
   logic        config_write;
   logic        link_ready;
   logic        access_done;
+  logic [9:0]  wait_count;
+  logic        timed_out;
+  logic        abandoned;
   logic        config_start;
   logic        config_settled;
   logic        quiet;
@@ -173,7 +177,35 @@ module mpt_regs_host (
   end
 
   // port handshake
-  assign access_done = (access_state == LINK_REQ) && access_ack_sync;
+  assign access_done = (access_state == LINK_REQ) && access_ack_sync && !abandoned;
+
+  // core access time-out
+  // clk_core can stay stopped until CTRL is written, when RATE_SEL selects a clock that does not
+  // run, and CTRL can only be written once the port is free.
+  assign timed_out = (port_state == PORT_CORE) && !access_done && (wait_count == 10'd1023);
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      wait_count <= '0;
+    end else if (port_state == PORT_CORE) begin
+      wait_count <= wait_count + 10'd1;
+    end else begin
+      wait_count <= '0;
+    end
+  end
+
+  // A timed-out request already raised stays up until the core answers it or reports a reset,
+  // so the handshake stays whole. Its answer is then dropped and is never taken for a later
+  // access, which waits for the link to be idle again.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      abandoned <= 1'b0;
+    end else if (timed_out && access_state != LINK_IDLE) begin
+      abandoned <= 1'b1;
+    end else if (access_state == LINK_IDLE) begin
+      abandoned <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
@@ -196,6 +228,9 @@ module mpt_regs_host (
         PORT_CORE: begin
           if (access_done) begin
             reg_rdata <= reg_we ? '0 : access_rdata;
+            reg_ack <= 1'b1;
+            port_state <= PORT_RELEASE;
+          end else if (timed_out) begin
             reg_ack <= 1'b1;
             port_state <= PORT_RELEASE;
           end
@@ -247,7 +282,7 @@ module mpt_regs_host (
     end else begin
       case (access_state)
         LINK_IDLE: begin
-          if (port_state == PORT_CORE && link_ready) begin
+          if (port_state == PORT_CORE && link_ready && !timed_out) begin
             access_state <= LINK_LOAD;
           end
         end

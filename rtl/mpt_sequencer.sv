@@ -28,6 +28,7 @@ module mpt_sequencer #(
   output logic            flush,
   output logic [1:0]      dif_sel,
   output logic [LOGN-1:0] chan_index,
+  output logic            chan_read,
 
   output logic            tag_acc,
   output logic            tag_first,
@@ -216,7 +217,10 @@ module mpt_sequencer #(
     end
   end
 
+  // The index is valid from the first edge after run rises until the flush, and started marks
+  // exactly those cycles. It falls with run, so it also stands for run.
   assign chan_index = index;
+  assign chan_read = started;
 
   // dwell configuration
   always_ff @(posedge gclk) begin

@@ -182,6 +182,7 @@ module mpt_top #(
   logic            run;
   logic            flush;
   logic [LOGN-1:0] chan_index;
+  logic            chan_read;
   logic            fft_first;
   logic            tag_acc;
   logic            tag_first;
@@ -227,6 +228,7 @@ module mpt_top #(
     .flush          (flush),
     .dif_sel        (dif_sel),
     .chan_index     (chan_index),
+    .chan_read      (chan_read),
     .tag_acc        (tag_acc),
     .tag_first      (tag_first),
     .tag_last       (tag_last),
@@ -256,6 +258,7 @@ module mpt_top #(
     .scan_en    (scan_en),
     .sample     (sample),
     .index      (chan_index),
+    .read       (chan_read),
     .sum_re     (sum_re),
     .sum_im     (sum_im),
     .dif_re     (dif_re),

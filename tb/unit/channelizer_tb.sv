@@ -36,6 +36,7 @@ module channelizer_tb;
     .scan_en    (1'b0),
     .sample     (sample),
     .index      (index),
+    .read       (run),
     .sum_re     (sum_re),
     .sum_im     (sum_im),
     .dif_re     (dif_re),

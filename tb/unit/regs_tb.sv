@@ -785,6 +785,51 @@ module regs_tb;
       check(coef_mem[9'h07D] == 32'h600DF00D, "first cycle after core reset", "write lost");
     end
 
+    // core accesses with clk_core stopped: each is answered with 0 after the time-out, CTRL
+    // can still be written, and the stale answers are never taken for a later access
+    core_half = CORE_NOMINAL_HALF;
+    reg_cycles(4);
+    bin_mem[8'd5] = 32'h5A5A0005;
+    bin_mem[8'd6] = 32'h5A5A0006;
+    bin_mem[8'd7] = 32'h5A5A0007;
+    bin_mem[8'd9] = 32'h5A5A0009;
+    core_clock_on = 1'b0;
+    core_cycles(1);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      realtime begin_time;
+      realtime waited;
+      acks_before = ack_count;
+      begin_time = $realtime;
+      access(1'b0, 12'h805 + 12'(attempt), 32'd0, rdata, acked);
+      waited = ($realtime - begin_time) / (2.0 * REG_HALF);
+      check(acked && rdata == 32'd0 && ack_count == acks_before + 1, "time-out",
+            $sformatf("read %08h with clk_core stopped, acknowledged %b", rdata, acked));
+      check(waited >= 1024.0 && waited <= 1026.0, "time-out",
+            $sformatf("answered after %0.1f clk_reg cycles", waited));
+    end
+    write_reg(12'h000, 32'h2);
+    expect_reg(12'h000, 32'h2, "CTRL with clk_core stopped");
+    access(1'b1, 12'h809, 32'hC0DE0009, rdata, acked);
+    check(acked, "time-out", "write with clk_core stopped not acknowledged");
+
+    // clk_core runs again just as the next access is raised
+    fork
+      begin
+        reg_cycles(1);
+        core_clock_on = 1'b1;
+      end
+      begin
+        access(1'b0, 12'h807, 32'd0, rdata, acked);
+        check(acked && rdata == 32'h5A5A0007, "own answer after a time-out",
+              $sformatf("read %08h, expected 5a5a0007", rdata));
+      end
+    join
+    check(bin_mem[8'd9] == 32'h5A5A0009 || bin_mem[8'd9] == 32'hC0DE0009, "time-out",
+          $sformatf("timed-out write left %08h", bin_mem[8'd9]));
+    write_reg(12'h809, 32'h600D0009);
+    expect_reg(12'h809, 32'h600D0009, "write after a time-out");
+    write_reg(12'h000, 32'h0);
+
     reg_cycles(10);
     $display("regs_tb: %0d checks passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed != 0) begin

@@ -35,6 +35,7 @@ module sequencer_tb;
   logic            flush;
   logic [1:0]      dif_sel;
   logic [LOGN-1:0] chan_index;
+  logic            chan_read;
   logic            tag_acc;
   logic            tag_first;
   logic            tag_last;
@@ -82,6 +83,7 @@ module sequencer_tb;
     .flush          (flush),
     .dif_sel        (dif_sel),
     .chan_index     (chan_index),
+    .chan_read      (chan_read),
     .tag_acc        (tag_acc),
     .tag_first      (tag_first),
     .tag_last       (tag_last),
@@ -351,6 +353,7 @@ module sequencer_tb;
       if (m_started) begin
         check(chan_index == LOGN'(m_n), "index", $sformatf("chan_index %0d, expected %0d", chan_index, m_n));
       end
+      check(chan_read == m_started, "read", $sformatf("chan_read %b, model started %b", chan_read, m_started));
       check(dif_sel == (m_started ? (m_axis ? 2'b10 : 2'b01) : 2'b00), "dif_sel",
             $sformatf("dif_sel %b, model started %b axis %b", dif_sel, m_started, m_axis));
       want = expected_tag();
@@ -359,7 +362,7 @@ module sequencer_tb;
         seen_tags.push_back(dut_tag());
       end
 
-      check(!$isunknown({run, flush, dif_sel, chan_index, dut_tag(), permit, stream_hold, status_running,
+      check(!$isunknown({run, flush, dif_sel, chan_index, chan_read, dut_tag(), permit, stream_hold, status_running,
                          status_rate, sample_valid}), "known outputs", "unknown control output");
       check(!flush || run, "flush", "flush without run");
       check(!(flush && flush_before), "flush", "flush longer than one cycle");
