@@ -99,9 +99,13 @@ Software
 --------
 
 Memory contents are undefined after power-up. Software loads COEF0, COEF1 and BIN through
-the register port, writes the configuration, and then sets EN. EN takes effect only once
-the core holds the configuration written before it, so the first dwell always uses it.
-Words start with azimuth after every start, and alternate strictly from there.
+the register port, writes the configuration, and then sets EN. Where synthesizer A is off,
+software first writes CTRL with RATE_SEL = B, at power-up and after every rst_reg_n, since
+clk_core does not run on A. Until then a table or status access ends only by the register
+port's time-out (interface, section Register port), with read data 0. EN takes effect only
+once the core holds the configuration written before it (interface, section
+Configuration). Words start with azimuth after every start, and alternate strictly from
+there.
 
 Timing models and hand-off views
 --------------------------------
@@ -129,8 +133,8 @@ are these.
   path's pessimism removed (0.444 ns raw), against 0.6. Late-derated insertion is met,
   3.948 ns (rate_a) and 3.962 ns (rate_b). A chip-level timing run sees the same arrivals
   in the timing models; nothing at the block's pins depends on the skew itself.
-* Every memory read margin is met at ss and ff, the least with 0.054 ns to spare. The
-  margin counts the read data's own early delay to the register, so a change to the
+* Every memory read margin is met at ss and ff, the least with 0.054 ns to spare, an
+  estimate, since the memories have a typical view only. The margin counts the read data's own early delay to the register, so a change to the
   placement or routing near the memories is judged again by the clock tree check.
 * A power-up reset shorter than six cycles of the running clock, with the other clock held
   low, leaves that side's gate enable and ``core_rst_n`` unknown until the switch finds the

@@ -101,8 +101,9 @@ roundings, is given in the plan (section "Arithmetic").
 
 As an example, let the difference channel be the sum channel scaled by 0.25 with no phase
 shift, every weight 1, every floor 0, PHASE_COS = 0x7FFF and PHASE_SIN = 0. Then
-RE = PW / 4 in every bin, C = sum PW, and err = trunc(32767 * C / 4 / C) = 8191 (0.25 in
-Q1.15).
+RE is about PW / 4 in every bin, C = sum PW, and err is about
+trunc(32767 * C / 4 / C) = 8191 (0.25 in Q1.15), within a few LSB, because the FFT's
+roundings keep RE a few LSB from PW / 4.
 
 Error stream
 ------------
@@ -119,8 +120,8 @@ pairs and the words that do leave still alternate. Each dropped word counts in
 DROP_COUNT and sets OVERFLOW.
 
 Each word completes its handshake within 400 cycles of its dwell's end at the ports,
-provided ``err_ready`` is high from that end until the handshake. The design gives
-about 330 cycles at N = 256 (measured by the testbench's workload run).
+provided ``err_ready`` is high from that end until the handshake. The testbench's
+workload run measures 345 cycles at N = 256.
 
 Register port
 -------------
@@ -134,8 +135,8 @@ read.
 
 An access to a configuration register is answered by the register clock domain within
 four clk_reg cycles. An access that needs the core crosses to clk_core and back, which
-takes about 6 clk_reg cycles plus 6 clk_core cycles, and waits while clk_core is stopped
-or the core is in reset.
+takes at most 8 clk_reg cycles plus 12 clk_core cycles while clk_core runs and no reset or
+handover is under way. It waits while clk_core is stopped or the core is in reset.
 
 That wait ends after 1024 clk_reg cycles. An access that the core has not answered by then
 is acknowledged with ``reg_rdata`` 0, within 1030 clk_reg cycles of ``reg_req``
@@ -157,10 +158,11 @@ Address       Name            Fields                                     Access 
 0x003         SNR_MIN         15:0, Q8.8                                 RW     0x0100
 0x004         PHASE           15:0 PHASE_COS, 31:16 PHASE_SIN, Q1.15     RW     0x00007FFF
 0x005         SCALE           3:0, products shift right by SCALE + 1     RW     0
-0x010         STATUS          0 RUNNING, 1 RATE (1 = B), 2 OVERFLOW      R, W1C 0
+0x010         STATUS          0 RUNNING (the tracker runs, dif_sel not   R, W1C 0
+                              00), 1 RATE (1 = B), 2 OVERFLOW
 0x011         LAST_WORD       15:0 LAST_SEQ, 16 LAST_AXIS, 31 WORD_SEEN  R      0
 0x012         DROP_COUNT      15:0, saturates                            R      0
-0x013         HOLD_BINS       8:0                                        R      0
+0x013         HOLD_BINS       8:0, held bins of the idle set's dwell     R      0
 0x400-0x4FF   COEF0           {h1[n], h0[n]}                             RW     undefined
 0x500-0x5FF   COEF1           {h3[n], h2[n]}                             RW     undefined
 0x800-0x8FF   BIN             {weight[15:0], floor[15:0]}                RW     undefined
@@ -183,11 +185,16 @@ Configuration
 ~~~~~~~~~~~~~
 
 GUARD_FRAMES, DWELL_FRAMES, SNR_MIN, PHASE and SCALE take effect at the next dwell start,
-so a dwell always uses one consistent set. GUARD_FRAMES and DWELL_FRAMES are raised to
+so a dwell always uses one consistent set. A write is used by every dwell that starts at
+least 10 clk_reg cycles plus 10 clk_core cycles after its acknowledge while clk_core runs.
+A dwell that starts sooner may use the previous set. A dwell that starts again after a bad
+frame takes the newest complete set too. GUARD_FRAMES and DWELL_FRAMES are raised to
 their minimums when written. EN and RATE_SEL act at once: EN low stops the tracker within
 a few clk_core cycles, and a change of RATE_SEL starts a rate change, also while the
-tracker is stopped. EN high starts the tracker only once the core holds the configuration
-written before it, so the first dwell after a start always uses that configuration.
+tracker is stopped. An EN low of any length stops the tracker, and the next EN high starts
+it with azimuth. EN high starts the tracker only once the core holds the configuration
+written before it, so the first dwell after a start uses that configuration, or a newer
+one that has reached the core by then.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -203,8 +210,9 @@ Register read of COEF or BIN while the tracker runs     Done on the other port, 
                                                         on the datapath.
 Read of the idle bank set at a dwell's end              Returns the word of whichever set was idle in
                                                         the clk_core cycle of the read, so either the
-                                                        old or the new dwell. Read LAST_WORD before
-                                                        and after to tell.
+                                                        old or the new dwell. The set changes in the
+                                                        dwell's last frame, before its word leaves,
+                                                        so LAST_WORD does not tell which.
 Configuration write during a dwell                      Used from the next dwell start.
 Two configuration writes in quick succession            Both land. The core takes the newest complete
                                                         set at a dwell start.
@@ -280,16 +288,19 @@ Event                           Outcome
 =============================== =========================================================
 rst_core_n alone                clk_core stops low, then the core resets: sequencer,
                                 pipeline tags, stream (``err_valid`` 0, words lost),
-                                ``dif_sel`` 00, status. Configuration (held in the register
+                                ``dif_sel`` 00, status (OVERFLOW, LAST_WORD, DROP_COUNT
+                                and HOLD_BINS to 0). Configuration (held in the register
                                 domain) is sent to the core again after release, and
-                                memory contents are kept. After release clk_core starts on
-                                the rate that RATE_SEL selects, if that clock runs, and
-                                with EN still high the tracker starts again with azimuth.
+                                memory contents are kept. IDLE_RE, IDLE_IM and IDLE_PW
+                                show either bank set until the next dwell completes.
+                                After release clk_core starts on the rate that RATE_SEL
+                                selects, if that clock runs, and with EN still high the
+                                tracker starts again with azimuth.
 rst_reg_n alone                 CTRL and configuration return to their reset values, so EN
-                                falls and the tracker stops, and RATE_SEL returns to A. An
-                                access in progress is dropped without ``reg_ack``. The core
-                                drops its side of it and answers the reset before the
-                                register side takes a new core access.
+                                falls and the tracker stops, and RATE_SEL returns to A.
+                                Status is kept. An access in progress is dropped without
+                                ``reg_ack``. The core drops its side of it and answers the
+                                reset before the register side takes a new core access.
 Access during either reset      Not taken. ``reg_ack`` stays low while rst_reg_n is low.
                                 A core access waits while the core is in reset, up to the
                                 time-out of the register port.

@@ -354,7 +354,7 @@ Keep-out
 ~~~~~~~~
 
 The sample-clock PLL sits at the northwest corner. We keep 20% of the die width by 25% of
-its height free (about 637 x 532 um) with placement and routing blockages on every layer,
+its height free (617.4 x 516.6 um) with placement and routing blockages on every layer,
 the grid included.
 
 Macro columns
