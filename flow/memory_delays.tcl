@@ -166,7 +166,10 @@ proc size_tails { heads guard trim } {
 # 0.04 ns, the banks' own read registers kept tails that made them the latest sinks
 # (trial u10). A read register beside its memory's pins gets a delay cell in front
 # of its data pin instead, where the read's setup slack at the slow corner leaves room, so
-# that the memory needs no tail. Returns the new cells.
+# that the memory needs no tail. A clkbuf_1 adds only 0.04 ns at the fast corner, and
+# u_tap1 then kept a tail of four inverters that took it 0.14 ns over the insertion limit
+# (route-11's first build), so a read with 0.8 ns to spare gets a clkdlybuf4s15_1.
+# Returns the new cells.
 proc delay_read_data { least } {
   set cells {}
   foreach macro [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] {
@@ -180,8 +183,9 @@ proc delay_read_data { least } {
         if { $data_path eq "" || [$data_path data_arrival_time] * 1e9 - $data_time >= $least } { continue }
         set setup [lindex [find_timing_paths -through $data_pin -to $end -path_delay max -corner slow] 0]
         if { $setup eq "" || [$setup slack] * 1e9 < 0.4 } { continue }
+        set cell [expr { [$setup slack] * 1e9 < 0.8 ? "sky130_fd_sc_hd__clkbuf_1" : "sky130_fd_sc_hd__clkdlybuf4s15_1" }]
         set name [string map { / _ . _ "\\" "" [ _ ] _ } [get_full_name $end]]_read_delay
-        lappend cells [insert_buffer -load_pins $end -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+        lappend cells [insert_buffer -load_pins $end -buffer_cell $cell \
           -buffer_name $name -net_name ${name}_net]
       }
     }
