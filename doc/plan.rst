@@ -500,16 +500,16 @@ the earliest at 3.213, the branches add 0.24 ns to the raw 0.58 ns, so route-8 m
 the latest sink at 3.71 ns, the derated skew stays within 0.55 ns (0.05 in hand) only if
 the earliest sink is no sooner than 3.41 ns, a raw window of 0.30 ns:
 
-============================================ ========== ========== ========== ==========
-Figure (ss, rate A, raw arrivals)            route-8    route-9    route-10   Budget
-============================================ ========== ========== ========== ==========
-shared path to the fan-out (c)               1.09 ns    1.08 ns    1.08 ns    1.09 ns
-latest sink (a), memories included           3.80 ns    3.89 ns    3.76 ns    3.71 ns
-earliest sink (b)                            3.21 ns    3.36 ns    3.32 ns    3.41 ns
-raw window (a - b)                           0.58 ns    0.53 ns    0.44 ns    0.30 ns
-derated insertion, rate B                    4.01 ns    4.10 ns    3.96 ns    3.95 ns
-derated skew                                 0.81 ns    0.79 ns    0.69 ns    0.55 ns
-============================================ ========== ========== ========== ==========
+============================================ ========== ========== ========== ========== ==========
+Figure (ss, rate A, raw arrivals)            route-8    route-9    route-10   route-11   Budget
+============================================ ========== ========== ========== ========== ==========
+shared path to the fan-out (c)               1.09 ns    1.08 ns    1.08 ns    1.09 ns    1.09 ns
+latest sink (a), memories included           3.80 ns    3.89 ns    3.76 ns    3.75 ns    3.71 ns
+earliest sink (b)                            3.21 ns    3.36 ns    3.32 ns    3.26 ns    3.41 ns
+raw window (a - b)                           0.58 ns    0.53 ns    0.44 ns    0.49 ns    0.30 ns
+derated insertion, rate B                    4.01 ns    4.10 ns    3.96 ns    3.95 ns    3.95 ns
+derated skew                                 0.81 ns    0.79 ns    0.69 ns    0.73 ns    0.55 ns
+============================================ ========== ========== ========== ========== ==========
 
 Each nanosecond of tree below c costs 0.1 ns of derated skew, and a memory's offset costs
 about 2.7 times as much at ss as it gives at ff, so the window has to hold the memories'

@@ -59,6 +59,8 @@ route-10.rst    19a1053  sign-off      +0.181   0.000    +0.099    none      0 (
 route-10.rst    19a1053  ECO (w1)      +0.105   0.000    +0.104    none      0 router  6.379
 route-10.rst    b7e669d  ECO (w2)      +0.105   0.000    +0.104    none      0 router  6.379
 route-10.rst    b7e669d  sign-off      +0.181   0.000    +0.099    none      0 (deck)  6.379
+route-11.rst    06edeee  ECO (first)   +0.112   0.000    +0.108    none      0 router  6.379
+route-11.rst    eed89f8  sign-off      +0.274   0.000    +0.091    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -88,6 +90,10 @@ In route-10 the slack figures are the sign-off command's; its first run (19a1053
 SIGNOFF FAIL on one antenna, and its second (b7e669d) SIGNOFF PASS. For w1 and w2 they are
 the flow's own after the ECO (hold at ff), on the first run's routed database; each was
 judged by the sign-off's antenna check alone, w1 failing and w2 passing.
+In route-11 the first build's figures are the flow's own after the ECO (hold at ff); it
+missed derated insertion on the clock tree check and was not signed off in whole. The
+second row is ``make signoff`` on a clean checkout, whose verdict was SIGNOFF PASS, with the
+sign-off command's slack figures (hold in shift at ff).
 
 RTL freeze
 ----------
@@ -97,10 +103,12 @@ The RTL is frozen at commit af51748. Its synthesis at ss gives 78,259 cells with
 and 1.5:1 this gives the die of 3087.1 x 2066.3 um (6.379 mm2). Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Since the freeze the RTL has changed four times, each for a failing test or report: the
+Since the freeze the RTL has changed five times, each for a failing test or report: the
 clock switch's handling of a stopped clock (07ef7be, the switch's test with one clock held
 low), its reset order (fdaf5b1, the switch's test with the routed delays and with skewed
 resets), a read register beside each accumulator bank (393b950, the clock tree check's
 read margins), and the switch's clear of a stopped side during ``rst_core_n`` (2a85eee, the
 switch's test with the routed delays and with skewed resets at a power-up with one clock
-held low). The outline stays as derived from the frozen synthesis.
+held low), and the register port's time-out with the channelizer's read enable (06edeee,
+the bench's oneclock and collide runs). The outline stays as derived from the frozen
+synthesis.
