@@ -1,39 +1,39 @@
 Release notes
 =============
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 of ``mpt_top`` is the commit that adds this section, the same as commit b7e669d
+Release 1.5 of ``mpt_top`` is the commit that adds this section, the same as commit eed89f8
 in every file that builds the layout (RTL, constraints, flow, tools and Makefile). Its
-layout is the one that ``make signoff`` built from a clean checkout of b7e669d in route-10
-(runs/route-10.rst). Later commits of the release changed only documents, records and
+layout is the one that ``make signoff`` built from a clean checkout of eed89f8 in route-11
+(runs/route-11.rst). Later commits of the release changed only documents, records and
 signoff/pending. The sign-off command passes it; of our own checks, all pass but the
 clock tree check, which fails on the listed skew alone.
 
-What changed against release 1.3
+What changed against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The clock tree check reads clk_core's insertion and skew as the timer does under the 5%
-  OCV: insertion is the late-derated arrival, and skew the late arrival at one sink less
-  the early arrival at another, less the pessimism of the path the two share. On that
-  reading route-8's layout (release 1.3) misses both targets (4.005 and 0.811 ns).
-  Release 1.4 meets insertion (3.948 ns in rate A, 3.962 ns in rate B) and misses skew
-  (0.687 ns against 0.6), which stays listed.
-* The read margins count the read data's own early delay; every one is met at ss and ff,
-  the least with 0.054 ns (0.011 ns in release 1.3).
-* Each accumulator bank's read registers stand beside their bank, held in a placement
-  region that the scan step keeps, and every read port is fed; the floorplan check holds
-  them within 100 um of the bank.
-* The clock tree: second-level inverters on light nets are clkinv_8, registers that launch
-  outputs are balanced 0.2 ns ahead of the latest sink, memories stand level with their
-  read registers, clock nets keep the default routing rule, and the clk_reg and clk_scan
-  pins get a clkbuf_8 (design review, rows D1 to D12).
-* The ECO sizes memory tails and adds read data delays in three rounds, and repairs
-  antennas at the pins that break a rule, with a buffer of its own beside a memory input.
-* The register port's bank decode mutant is proved equivalent (tests/mutants/README.rst).
-* Setup +0.181 ns and hold +0.099 ns at sign-off (+0.176 and +0.092 ns in release 1.3);
-  power 497 mW (494 mW).
+* The register port ends a core access that clk_core has not answered after 1024 clk_reg
+  cycles, with read data 0 (interface, section Register port). Before, a table or status
+  access hung the port for good while RATE_SEL selected a clock held low, at power-up or
+  after rst_reg_n alone, and the CTRL write that would start clk_core again could not be
+  made.
+* The tap and coefficient memories are read only while the sequencer's index is valid.
+  Before, the first edge after a start read the position left at the last stop and wrote
+  it back two cycles later, which met the new frame's read of that address on all three
+  tap memories when the index was left at 1.
+* The bench's oneclock run now powers up with a table write before CTRL and gives register
+  resets alone at rate B, and its collide run ends with stops that leave the index at 1.
+  Both failed on release 1.4's RTL.
+* A read with 0.8 ns of setup slack at ss gets a clkdlybuf4s15_1 as its read data delay,
+  so that its memory needs a shorter tail. Derated insertion is 3.936 ns (rate A) and
+  3.947 ns (rate B), with more in hand than release 1.4 kept (3.948 and 3.962 ns).
+* Setup +0.274 ns and hold +0.091 ns at sign-off (+0.181 and +0.099 ns in release 1.4);
+  power 495 mW (497 mW); derated skew 0.729 ns (0.687 ns), still listed.
+* The interface, plan and integration notes were corrected where they were false or left
+  a rule to guess (the register port's bound, the configuration window, the idle set at a
+  dwell's end, the status that each reset clears, the keep-out's size).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -60,51 +60,64 @@ mpt_top_MODE_CORNER.lib    timing models for rate_a, rate_b and shift at ss, tt 
 Each model is written in a session of its own, one corner at a time, from the mode's
 constraints without the driving cell. The memories have only a typical view, so every
 model is marked as an estimate. doc/integration.rst says what the models leave out.
-``make views`` ran on route-10's build in 40 s: the abstract has 188 signal pins and VDD
-and VSS on met5, with the keep-out closed on 11 layers, and all nine models read back with
-188 pins.
+``make views`` ran on route-11's build: the abstract has 188 signal pins and VDD and VSS
+on met5, with the keep-out closed on 11 layers, and all nine models read back with 188
+pins.
 
 Continuous integration (``.ci/run`` with an empty HOME) passed on a clean clone of commit
-ec2a0d3, which has the layout files of b7e669d, in 16 minutes, and built an ECO database
-byte for byte the same as route-10's.
+bd5efd7, which has the layout files of eed89f8, in 16 minutes, and built an ECO database
+byte for byte the same as route-11's.
 
 Sign-off
 ~~~~~~~~
 
-route-10 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, placement,
+route-11 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, placement,
 crossings (19 of 19), parasitics, electrical (clock slew included), clocks, setup and hold
-in every mode and corner (worst +0.181 and +0.099 ns), the output budgets, power and IR
+in every mode and corner (worst +0.274 and +0.091 ns), the output budgets, power and IR
 drop (0.07% on each rail), the bench on RTL and both netlists, coverage, mutants and
 equivalence. The own checks passed, the floorplan check, the routing gate, the scan shift
 through all 16 chains, the four-state check, the switch's tests with skewed resets and with
 the routed delays, and the equivalence of both netlists among them, except the clock tree
-check, which fails on the derated skew alone (0.687 ns against 0.6).
+check, which fails on the derated skew alone (0.729 ns against 0.6).
 
 ``signoff run --release`` ran on the same build afterwards and gave **SIGNOFF PASS** with
 29 checks passed: the 28 above and the record check, which compared the figures with
-runs/signoff.csv (20 of 20). It took 38 minutes.
+runs/signoff.csv (20 of 20). It took 39 minutes.
 
 Open items
 ~~~~~~~~~~
 
 signoff/pending holds one row, ``clock_tree``, an own check's item: clk_core's derated skew,
-0.687 ns against 0.6, after 27 recorded attempts (runs/trials-9.rst and
-runs/trials-10.rst). The pair that sets it parts at the scan mux, so 5% of 4.9 ns of
-unshared branches comes on top of a raw window of 0.44 ns, which runs from the stream
-registers beside the output launchers (held early for the output budget) to u_bin's port
-1 (held late by its tail for the read margin at ff). The balance raises a leaf by whole delay
-cells of 0.25 ns or more, coarser than the 0.2 ns lead, so the earliest leaf keeps none
-(runs/route-10.rst). Design review row D7 names the next fix to try: a lead per output
-path, taken from its routed clock-to-pin delay.
+0.729 ns against 0.6, after 27 recorded attempts (runs/trials-9.rst and
+runs/trials-10.rst); none was made on this layout. The pair that sets it parts at the scan
+mux, so 5% of 4.8 ns of unshared branches comes on top of a raw window of 0.486 ns, which
+runs from ``err_valid``'s register beside the output launchers (held early for the output
+budget) to u_acc_pw0's port 0 (behind a balance delay on its leaf and its head). Design
+review row D7 names the next fix to try: a lead per output path, taken from its routed
+clock-to-pin delay.
 
-* Derated insertion in rate B has 0.038 ns in hand, against the 0.05 ns aimed at.
+* The least read margin is 0.030 ns (u_bin at ff), less than release 1.4's 0.054 ns, and
+  an estimate on the memories' typical view.
 * A power-up reset shorter than six cycles of the running clock, with the other clock
   held low, still leaves that side unknown until the switch finds the clock stopped
   (doc/integration.rst).
-* Power (497 mW) and IR drop (with every met5 pin fed) rest on the memories' typical view
+* A timed-out table write is done later or dropped, and software cannot tell which; the
+  interface asks software to write it again.
+* Power (495 mW) and IR drop (with every met5 pin fed) rest on the memories' typical view
   and are estimates.
 * Crosstalk is analysed neither by our checks nor by the sign-off's timing (design
   review, D10).
+
+Release 1.4
+-----------
+
+Release 1.4 was the commit that added its section to this note (f02b4a0), with route-10's
+layout from a clean checkout of commit b7e669d (runs/route-10.rst). It gave SIGNOFF PASS
+with 28 checks passed, and ``signoff run --release`` passed with 29; every own check passed
+but the clock tree check, on derated skew (0.687 ns; insertion 3.948 and 3.962 ns met).
+Continuous integration passed on a clean clone of commit ec2a0d3, which has the layout
+files of b7e669d, in 16 minutes. Its open items were the derated skew, 0.038 ns in hand on
+insertion in rate B.
 
 Release 1.3
 -----------

@@ -90,6 +90,17 @@ stream and dif_sel   +0.274         +1.474         +1.278         +1.475
 register port        +0.419         +0.357         +0.369         +0.357
 ==================== ============== ============== ============== ==============
 
+``make views`` wrote every hand-off view and read back the abstract (188 signal pins, VDD
+and VSS on met5, the keep-out closed on 11 layers) and all nine timing models. ``signoff
+run --release`` on the same build then gave:
+
+.. code::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mpt_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It took 39 minutes.
+
 Own checks
 ----------
 
@@ -138,6 +149,10 @@ pair parts at the scan mux, so 5% of their 4.8 ns of unshared branches adds abou
 to the raw 0.486 ns. The miss stays in signoff/pending under ``clock_tree``. Every read
 margin is met at ss and ff in both rates, the least 0.030 ns (u_bin, ff), an estimate on
 the memories' typical view.
+
+Continuous integration (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+bd5efd7, which has the layout files of eed89f8, in 16 minutes; its ECO DEF is byte for
+byte route-11's.
 
 Not run or not judged here: crosstalk (design review, D10), and the memories' timing and
 power beyond their typical view. No trial of a finer skew lever was made for this layout.
