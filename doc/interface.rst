@@ -299,8 +299,9 @@ rst_core_n alone                clk_core stops low, then the core resets: sequen
 rst_reg_n alone                 CTRL and configuration return to their reset values, so EN
                                 falls and the tracker stops, and RATE_SEL returns to A.
                                 Status is kept. An access in progress is dropped without
-                                ``reg_ack``. The core drops its side of it and answers the
-                                reset before the register side takes a new core access.
+                                ``reg_ack``, and a write may or may not have been done.
+                                The core drops its side of it and answers the reset before
+                                the register side takes a new core access.
 Access during either reset      Not taken. ``reg_ack`` stays low while rst_reg_n is low.
                                 A core access waits while the core is in reset, up to the
                                 time-out of the register port.

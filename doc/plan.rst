@@ -278,9 +278,9 @@ RATE_SEL cross as single bits through synchronizers, so they act at once.
 
 Accesses to core registers and memories cross by a second four-phase level handshake with
 held address, data and read data. A reset of the register side is passed to the core as a
-level. The core drops any access in progress and its acknowledge, answers with a level of
-its own, and the register side starts no new core access until that answer has risen and
-fallen again. A stale acknowledge can therefore never complete a new access.
+level. The core drops any access in progress (a write may already be done) and its
+acknowledge, answers with a level of its own, and the register side starts no new core
+access until that answer has risen and fallen again. A stale acknowledge can therefore never complete a new access.
 
 Modes
 ~~~~~
