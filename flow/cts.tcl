@@ -44,6 +44,7 @@ clock_tree_synthesis -clk_nets [$reg_root getName] -root_buf sky130_fd_sc_hd__cl
   {*}$::env(TREE_OPTIONS)
 
 source flow/cts_repair.tcl
+source flow/cts_outputs.tcl
 
 # Reports at each corner
 proc corner_slack { corner delay } {

@@ -56,7 +56,9 @@ foreach inst [$block getInsts] {
 # new cells and the heads count as changed below, and their new nets have no parasitics
 # until they are routed. Moving the balance's delay cells and lifting early leaves here, on
 # wires that the ECO only estimates, raised sinks past the window's top and left output and
-# read paths short of setup in every trial (u7 to u20), so the tree is left as built.
+# read paths short of setup in every trial (u7 to u20). Fitting each delay cell again on the
+# routed wires did the same, since this ECO's own repair and routing then moved the sinks
+# again (trial a6), so the tree is left as built.
 global_route -start_incremental
 source flow/memory_delays.tcl
 set heads {}
