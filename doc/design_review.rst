@@ -371,10 +371,15 @@ once more by a reviewer who had only the requirements and the plan.
        at route-9's earliest arrival already gives 0.59 ns of derated skew against the
        budget's latest sink, and more against the built one.
      - high
-     - No change yet. Without the lead (v2) ``err_data[10]`` missed its pin by 0.158 ns
-       on the flow's reading, so a ceiling per output path, taken from its routed
-       clock-to-pin delay, is the fix to try next. The skew miss stays listed.
-     - ``make check-clocks`` (0.687 ns in v7), and signoff/pending.
+     - Without the lead (v2) ``err_data[10]`` missed its pin by 0.158 ns on the flow's
+       reading, so the lead stays where an output path needs it. Since route-12, a leaf
+       or gate copy above output launchers takes a fitted delay cell after repair where
+       every path from its registers keeps 0.1 ns of setup slack at ss on the placed
+       estimate; the routed delay is not used, since the tree is not changed after
+       routing (trial a6). The stream's head registers keep their lead and still set the
+       early end of the window (3.400 ns raw). The skew miss stays listed.
+     - ``make check-clocks`` (0.617 ns in route-12), the sign-off's output budgets, and
+       signoff/pending.
    * - D8
      - Clocking the stream's head registers early takes setup from the paths into them
        and adds hold on the paths out of them, scan hops included. Their neighbours on the

@@ -427,8 +427,12 @@ within the 0.75 ns slew limit at ss. In route-9 the last level holds 434 leaf dr
 of them for the memories' read groups (17 groups for the 23 read ports). Those sinks are copies of
 the units' clock gates, one for each group of ten registers within 50 um, leaf buffers for
 free registers, and the heads of memories that are only written. A balance step then puts
-delay cells in front of the leaf drivers and last cells that are clocked well ahead of the
-latest.
+delay cells in front of the leaf drivers and last cells that are clocked more than 0.15 ns
+ahead of the latest. What a delay cell adds depends on what it drives (a clkbuf_2 adds
+0.25 ns in front of a leaf driver and 0.175 ns in front of a gate copy), so each one, once
+placed, is tried as each of nine buffers and delay cells from a buf_8 (about 0.15 ns) to a
+clkdlybuf4s50_1, and keeps the one that brings its sinks nearest the latest without
+passing it.
 
 A macro's read data is valid only until just after the rising edge that follows the read,
 and static timing launches it from the falling edge, so its hold check shows about half a
@@ -458,16 +462,23 @@ looked up in the kit's Liberty.
   front of its data pin, where the read's setup slack at ss leaves 0.4 ns, at the clock
   tree stage and again at the ECO. A memory that still falls short gets a tail of inverter
   pairs behind its head.
-* The balance lines the read registers up with every other register. Registers that
-  launch the block's outputs are balanced to 0.2 ns ahead of the latest, since an output
-  budget counts the launching register's whole insertion; in practice their leaves get no
-  delay cell, and they set the early end of the window.
+* The balance lines the read registers up with every other register. A read leaf is timed
+  by its memories' clock pins as well as by its registers, so that it is never lifted until
+  a memory, which trails its read registers by its head, passes the latest register.
+* Registers that launch the block's outputs are balanced to 0.2 ns ahead of the latest,
+  since an output budget counts the launching register's whole insertion. Once repair has
+  set their data paths, a leaf or gate copy above them takes a fitted delay cell where
+  every path from its registers keeps 0.1 ns of setup slack at ss on the placed estimate.
+  In route-12 that lifted the gate of the dif_sel registers and one gate copy of the
+  stream's head registers. The other head registers keep their lead and set the early end
+  of the window.
 * The ECO sizes each tail, shorter or longer, to the shortest one that meets both corners
   with 0.02 ns in hand, on the routed wires, and leaves the tree as the clock tree stage
   built it. Moving the balance's delay cells and lifting early leaves there toward a window
   between 3.92 ns late and the floor that 0.53 ns of derated skew allows (3.63 ns late)
   raised sinks past that top and left output and read paths short of setup
-  (runs/trials-9.rst). Setup, slew and hold are repaired after the tails, in the same ECO
+  (runs/trials-9.rst), and so did fitting the delay cells again there (trial a6,
+  runs/route-12.rst). Setup, slew and hold are repaired after the tails, in the same ECO
   round, and the sign-off times hold in every mode.
 * Clock nets keep the default routing rule. At twice the spacing on met3 and met4, the
   router took nets near the middle of the die, where the 40 trunks leave together, down
@@ -500,16 +511,16 @@ the earliest at 3.213, the branches add 0.24 ns to the raw 0.58 ns, so route-8 m
 the latest sink at 3.71 ns, the derated skew stays within 0.55 ns (0.05 in hand) only if
 the earliest sink is no sooner than 3.41 ns, a raw window of 0.30 ns:
 
-============================================ ========== ========== ========== ========== ==========
-Figure (ss, rate A, raw arrivals)            route-8    route-9    route-10   route-11   Budget
-============================================ ========== ========== ========== ========== ==========
-shared path to the fan-out (c)               1.09 ns    1.08 ns    1.08 ns    1.09 ns    1.09 ns
-latest sink (a), memories included           3.80 ns    3.89 ns    3.76 ns    3.75 ns    3.71 ns
-earliest sink (b)                            3.21 ns    3.36 ns    3.32 ns    3.26 ns    3.41 ns
-raw window (a - b)                           0.58 ns    0.53 ns    0.44 ns    0.49 ns    0.30 ns
-derated insertion, rate B                    4.01 ns    4.10 ns    3.96 ns    3.95 ns    3.95 ns
-derated skew                                 0.81 ns    0.79 ns    0.69 ns    0.73 ns    0.55 ns
-============================================ ========== ========== ========== ========== ==========
+============================================ ========== ========== ========== ========== ========== ==========
+Figure (ss, rate A, raw arrivals)            route-8    route-9    route-10   route-11   route-12   Budget
+============================================ ========== ========== ========== ========== ========== ==========
+shared path to the fan-out (c)               1.09 ns    1.08 ns    1.08 ns    1.09 ns    1.09 ns    1.09 ns
+latest sink (a), memories included           3.80 ns    3.89 ns    3.76 ns    3.75 ns    3.77 ns    3.71 ns
+earliest sink (b)                            3.21 ns    3.36 ns    3.32 ns    3.26 ns    3.40 ns    3.41 ns
+raw window (a - b)                           0.58 ns    0.53 ns    0.44 ns    0.49 ns    0.37 ns    0.30 ns
+derated insertion, rate B                    4.01 ns    4.10 ns    3.96 ns    3.95 ns    3.96 ns    3.95 ns
+derated skew                                 0.81 ns    0.79 ns    0.69 ns    0.73 ns    0.62 ns    0.55 ns
+============================================ ========== ========== ========== ========== ========== ==========
 
 Each nanosecond of tree below c costs 0.1 ns of derated skew, and a memory's offset costs
 about 2.7 times as much at ss as it gives at ff, so the window has to hold the memories'

@@ -61,6 +61,17 @@ route-10.rst    b7e669d  ECO (w2)      +0.105   0.000    +0.104    none      0 r
 route-10.rst    b7e669d  sign-off      +0.181   0.000    +0.099    none      0 (deck)  6.379
 route-11.rst    06edeee  ECO (first)   +0.112   0.000    +0.108    none      0 router  6.379
 route-11.rst    eed89f8  sign-off      +0.274   0.000    +0.091    none      0 (deck)  6.379
+route-12.rst    1960457  ECO (a1)      +0.103   0.000    +0.105    none      0 router  6.379
+route-12.rst    1960457  ECO (a2)      +0.181   0.000    +0.110    none      0 router  6.379
+route-12.rst    1960457  ECO (a3)      +0.101   0.000    +0.136    none      0 router  6.379
+route-12.rst    1960457  ECO (a4)      +0.062   0.000    +0.109    none      0 router  6.379
+route-12.rst    1960457  ECO (a5)      +0.062   0.000    +0.109    none      0 router  6.379
+route-12.rst    1960457  ECO (a6)      -0.085   -0.402   +0.109    none      0 router  6.379
+route-12.rst    160c827  ECO (a7)      +0.080   0.000    +0.105    none      0 router  6.379
+route-12.rst    1960457  ECO (a8)      +0.104   0.000    +0.110    none      0 router  6.379
+route-12.rst    160c827  ECO (a9)      +0.100   0.000    +0.104    none      0 router  6.379
+route-12.rst    160c827  ECO (a10)     +0.120   0.000    +0.116    none      0 router  6.379
+route-12.rst    160c827  sign-off      +0.050   0.000    +0.101    none      0 (deck)  6.379
 =============== ======== ============= ======== ======== ========= ========= ========= ==========
 
 In route-1 the slack figures are the sign-off command's, after the constraint fixes that
@@ -112,3 +123,8 @@ switch's test with the routed delays and with skewed resets at a power-up with o
 held low), and the register port's time-out with the channelizer's read enable (06edeee,
 the bench's oneclock and collide runs). The outline stays as derived from the frozen
 synthesis.
+In route-12 the trials' figures are the flow's own after the ECO (setup in rate_a at ss,
+hold at ff). a1 to a6 and a8 were built from 1960457 with the flow changes that their
+record names, a7 is commit 160c827, and a9 and a10 are 160c827 with a guard under the
+balance's target. The sign-off figures are the sign-off command's, whose verdict was
+SIGNOFF PASS.
