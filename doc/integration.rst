@@ -79,7 +79,7 @@ The block is fed over its met5 straps (VDD and VSS), which the LEF abstract show
 supply pins, and the chip's grid must connect to every strap. Its static IR drop must stay
 within 3% of the supply on each rail with 10 mW per memory. In a hierarchy this 3% is
 shared with the levels above, because their drops add, so the parent's grid must leave the
-block its share. The sign-off of route-11 measured the block's own drop as 0.07% (1.30 mV)
+block its share. The sign-off of route-12 measured the block's own drop as 0.07% (1.30 mV)
 on each rail with every met5 pin fed, which is a best case for a grid that reaches the straps only at some
 points, and an estimate, since the memories have a typical view only.
 
@@ -125,15 +125,15 @@ have a typical Liberty view only, so every model is an estimate.
 Known limits
 ------------
 
-The layout is route-11's (runs/route-11.rst), release 1.5. Its sign-off verdict and the
+The layout is route-12's (runs/route-12.rst), release 1.6. Its sign-off verdict and the
 item in signoff/pending are listed in doc/release.rst. The limits that touch integration
 are these.
 
-* clk_core's skew misses its target on the derated reading: 0.729 ns with the shared
-  path's pessimism removed (0.486 ns raw), against 0.6. Late-derated insertion is met,
-  3.936 ns (rate_a) and 3.947 ns (rate_b). A chip-level timing run sees the same arrivals
+* clk_core's skew misses its target on the derated reading: 0.617 ns with the shared
+  path's pessimism removed (0.365 ns raw), against 0.6. Late-derated insertion is met,
+  3.953 ns (rate_a) and 3.963 ns (rate_b). A chip-level timing run sees the same arrivals
   in the timing models; nothing at the block's pins depends on the skew itself.
-* Every memory read margin is met at ss and ff, the least with 0.030 ns to spare, an
+* Every memory read margin is met at ss and ff, the least with 0.055 ns to spare, an
   estimate, since the memories have a typical view only. The margin counts the read data's own early delay to the register, so a change to the
   placement or routing near the memories is judged again by the clock tree check.
 * A power-up reset shorter than six cycles of the running clock, with the other clock held
@@ -143,5 +143,5 @@ are these.
   ``err_valid`` and ``dif_sel`` among them, may hold their power-up values until that core
   reset comes.
 * A clock that stops high is not handled.
-* Power (about 495 mW in route-11) and IR drop rest on the memories' typical view and are
+* Power (about 503 mW in route-12) and IR drop rest on the memories' typical view and are
   estimates.

@@ -1,39 +1,35 @@
 Release notes
 =============
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 of ``mpt_top`` is the commit that adds this section, the same as commit eed89f8
+Release 1.6 of ``mpt_top`` is the commit that adds this section, the same as commit 160c827
 in every file that builds the layout (RTL, constraints, flow, tools and Makefile). Its
-layout is the one that ``make signoff`` built from a clean checkout of eed89f8 in route-11
-(runs/route-11.rst). Later commits of the release changed only documents, records and
+layout is the one that ``make signoff`` built from a clean checkout of 160c827 in route-12
+(runs/route-12.rst). Later commits of the release changed only documents, records and
 signoff/pending. The sign-off command passes it; of our own checks, all pass but the
 clock tree check, which fails on the listed skew alone.
 
-What changed against release 1.4
+What changed against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The register port ends a core access that clk_core has not answered after 1024 clk_reg
-  cycles, with read data 0 (interface, section Register port). Before, a table or status
-  access hung the port for good while RATE_SEL selected a clock held low, at power-up or
-  after rst_reg_n alone, and the CTRL write that would start clk_core again could not be
-  made.
-* The tap and coefficient memories are read only while the sequencer's index is valid.
-  Before, the first edge after a start read the position left at the last stop and wrote
-  it back two cycles later, which met the new frame's read of that address on all three
-  tap memories when the index was left at 1.
-* The bench's oneclock run now powers up with a table write before CTRL and gives register
-  resets alone at rate B, and its collide run ends with stops that leave the index at 1.
-  Both failed on release 1.4's RTL.
-* A read with 0.8 ns of setup slack at ss gets a clkdlybuf4s15_1 as its read data delay,
-  so that its memory needs a shorter tail. Derated insertion is 3.936 ns (rate A) and
-  3.947 ns (rate B), with more in hand than release 1.4 kept (3.948 and 3.962 ns).
-* Setup +0.274 ns and hold +0.091 ns at sign-off (+0.181 and +0.099 ns in release 1.4);
-  power 495 mW (497 mW); derated skew 0.729 ns (0.687 ns), still listed.
-* The interface, plan and integration notes were corrected where they were false or left
-  a rule to guess (the register port's bound, the configuration window, the idle set at a
-  dwell's end, the status that each reset clears, the keep-out's size).
+* The clock tree's balance tries each delay cell it places as each of nine buffers and
+  delay cells and keeps the one that brings its sinks nearest the latest, where it used
+  one clkbuf_2 or larger cell from a table. A leaf more than 0.15 ns ahead now gets one.
+* A read leaf is timed by its memories' clock pins as well as by its registers, so no
+  memory is lifted past the latest register.
+* After repair, a leaf or gate copy above registers that launch outputs takes a delay cell
+  where every path from its registers keeps 0.1 ns of setup slack at ss on the placed
+  estimate, in place of the fixed 0.2 ns lead alone.
+* Derated skew 0.617 ns (0.729 ns in release 1.5), still listed; derated insertion 3.953
+  and 3.963 ns (3.936 and 3.947 ns); least read margin 0.055 ns (0.030 ns).
+* Setup +0.050 ns and hold +0.101 ns at sign-off (+0.274 and +0.091 ns in release 1.5).
+  The worst setup path is now the recovery of the core's reset at a register of the
+  weighting unit. The stream's output budget in rate A keeps +0.188 ns (+0.274 ns) and
+  the register port's hold +0.281 ns (+0.357 ns). Power 503 mW (495 mW).
+* The interface and the plan say that a write cut off by rst_reg_n may already be done.
+* The RTL is that of release 1.5.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -60,53 +56,64 @@ mpt_top_MODE_CORNER.lib    timing models for rate_a, rate_b and shift at ss, tt 
 Each model is written in a session of its own, one corner at a time, from the mode's
 constraints without the driving cell. The memories have only a typical view, so every
 model is marked as an estimate. doc/integration.rst says what the models leave out.
-``make views`` ran on route-11's build: the abstract has 188 signal pins and VDD and VSS
+``make views`` ran on route-12's build: the abstract has 188 signal pins and VDD and VSS
 on met5, with the keep-out closed on 11 layers, and all nine models read back with 188
 pins.
 
 Continuous integration (``.ci/run`` with an empty HOME) passed on a clean clone of commit
-bd5efd7, which has the layout files of eed89f8, in 16 minutes, and built an ECO database
-byte for byte the same as route-11's.
+160c827 in 14 minutes, and built an ECO database byte for byte the same as route-12's.
 
 Sign-off
 ~~~~~~~~
 
-route-11 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, placement,
+route-12 gave **SIGNOFF PASS**: 28 checks passed, among them DRC, LVS, antennas, placement,
 crossings (19 of 19), parasitics, electrical (clock slew included), clocks, setup and hold
-in every mode and corner (worst +0.274 and +0.091 ns), the output budgets, power and IR
+in every mode and corner (worst +0.050 and +0.101 ns), the output budgets, power and IR
 drop (0.07% on each rail), the bench on RTL and both netlists, coverage, mutants and
 equivalence. The own checks passed, the floorplan check, the routing gate, the scan shift
 through all 16 chains, the four-state check, the switch's tests with skewed resets and with
 the routed delays, and the equivalence of both netlists among them, except the clock tree
-check, which fails on the derated skew alone (0.729 ns against 0.6).
+check, which fails on the derated skew alone (0.617 ns against 0.6).
 
 ``signoff run --release`` ran on the same build afterwards and gave **SIGNOFF PASS** with
 29 checks passed: the 28 above and the record check, which compared the figures with
-runs/signoff.csv (20 of 20). It took 39 minutes.
+runs/signoff.csv (20 of 20). It took 36 minutes.
 
 Open items
 ~~~~~~~~~~
 
 signoff/pending holds one row, ``clock_tree``, an own check's item: clk_core's derated skew,
-0.729 ns against 0.6, after 27 recorded attempts (runs/trials-9.rst and
-runs/trials-10.rst); none was made on this layout. The pair that sets it parts at the scan
-mux, so 5% of 4.8 ns of unshared branches comes on top of a raw window of 0.486 ns, which
-runs from ``err_valid``'s register beside the output launchers (held early for the output
-budget) to u_acc_pw0's port 0 (behind a balance delay on its leaf and its head). Design
-review row D7 names the next fix to try: a lead per output path, taken from its routed
-clock-to-pin delay.
+0.617 ns against 0.6, after 37 recorded attempts (runs/trials-9.rst, runs/trials-10.rst and
+runs/route-12.rst). The pair that sets it parts at the scan mux, so 5% of 5.0 ns of
+unshared branches comes on top of a raw window of 0.365 ns. That window runs from the
+stream's head registers, which keep their 0.2 ns lead for the output budget of rate A, to
+an FFT register whose fitted delay cells came out 0.02 ns late on the routed wires. The
+balance works on the placed estimate, whose error from leaf to leaf (0.035 ns either way
+in route-11) is now most of the window that is left.
 
-* The least read margin is 0.030 ns (u_bin at ff), less than release 1.4's 0.054 ns, and
-  an estimate on the memories' typical view.
+* The least read margin is 0.055 ns (u_bin at ff), an estimate on the memories' typical
+  view.
 * A power-up reset shorter than six cycles of the running clock, with the other clock
   held low, still leaves that side unknown until the switch finds the clock stopped
   (doc/integration.rst).
 * A timed-out table write is done later or dropped, and software cannot tell which; the
   interface asks software to write it again.
-* Power (495 mW) and IR drop (with every met5 pin fed) rest on the memories' typical view
+* Power (503 mW) and IR drop (with every met5 pin fed) rest on the memories' typical view
   and are estimates.
 * Crosstalk is analysed neither by our checks nor by the sign-off's timing (design
   review, D10).
+
+Release 1.5
+-----------
+
+Release 1.5 was the commit that added its section to this note (4d1bfa4), with route-11's
+layout from a clean checkout of commit eed89f8 (runs/route-11.rst). It gave SIGNOFF PASS
+with 28 checks passed, and ``signoff run --release`` passed with 29; every own check passed
+but the clock tree check, on derated skew (0.729 ns; insertion 3.936 and 3.947 ns met).
+Continuous integration passed on a clean clone of commit bd5efd7, which has the layout
+files of eed89f8, in 16 minutes. It closed the register port's hang on a stopped clock and
+the stale tap address after a stop; its open items were the derated skew and a least read
+margin of 0.030 ns.
 
 Release 1.4
 -----------
